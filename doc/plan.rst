@@ -1,0 +1,556 @@
+Ludwigite-OSU specification
+===========================
+
+Ludwigite-OSU labels the connected components of a binary line-scan mask and
+reports each finished object, together with the split lines that cut touching
+objects apart at their necks. A 3,072-pixel line arrives from the camera FPGA on
+the west edge. Four lanes, each owning a 768-column strip, label the line
+against the previous one, and byte-serial descriptors leave on the east edge
+towards the ejector controller. The chip is built in IHP SG13G2 with a 60-pad
+ring, one hardened partition (the lane, placed four times) and a flat top level
+that holds the eight bank macros, the crossbar and the row engines.
+
+The ports, the register map and the transfer rules at every boundary are given
+in :doc:`interface`. This document gives the function, the internal formats and
+messages, the clocking, the floorplan and the derived sizes.
+
+Image and connectivity
+----------------------
+
+A line holds 3,072 pixels, one bit each, foreground as 1. Column 0 is the first
+pixel of the line. A run is a maximal horizontal sequence of foreground pixels.
+Two runs in consecutive rows touch when their column ranges overlap or meet
+diagonally (8-connectivity): a current run ``[s, e]`` touches a previous run
+``[ps, pe]`` when ``ps <= e + 1`` and ``pe >= s - 1``. An object is a connected
+component of foreground pixels.
+
+Lane k owns columns ``768k`` to ``768k + 767``. A run that crosses a strip
+boundary (a seam) is two lane runs, one in each strip, which the seam logic of
+the engine joins again.
+
+Row processing
+--------------
+
+Rows are processed in lock step, one row phase per camera line. A phase starts
+when every lane holds the row's mask and the previous settle has ended.
+
+Row phase
+~~~~~~~~~
+
+Each lane reads its 24 mask words, extracts the runs of its strip from left to
+right and matches every current run against the previous row's run records,
+which it keeps in its line buffer. For every previous run that a current run
+touches, the lane finds its root by reading component records from the banks.
+A find follows parent links until it reads a record whose parent is its own
+label, so a chain left by a union flush is always followed to its end.
+
+The current run takes a label as follows.
+
+* A run that touches no previous run takes a new label from the lane's label
+  queue. When the queue is empty it takes the overflow label 0, and the
+  label-overflow counter is incremented.
+* A run that touches previous runs takes the root of the leftmost one whose root
+  is not label 0. If every touched root is label 0, the run takes label 0.
+* Every other distinct root that the run touches, other than label 0, is sent
+  to the engine as a union request ``(taken root, other root)``.
+
+A new label is written with an *init* request, and a run that takes an
+existing root adds itself to that root with an *accumulate* request. Label 0
+gets no bank request. The lane writes the run record of every current run,
+with its label, into the current half of its line buffer, and marks every
+previous run that a current run touches.
+
+The lane issues its accumulate or init for a run before the run's union
+requests and its concave points. Accumulates are commutative (add, minimum,
+maximum), so the order in which lanes reach a bank does not change the result.
+
+Settle
+~~~~~~
+
+When every lane has reported the end of its row work and every bank and the
+curvature unit are idle, the seam-and-retire engine settles the row in this
+order.
+
+#. Seam joins. For each of the three seams the engine compares the edge reports
+   of the two lanes (see `Seam reports`_), queues the unions that they call for
+   and sends the concave points found across the seam to the curvature unit.
+#. Unions. Every queued union is performed (see `Unions`_), and each one is
+   sent to the curvature unit as a rename ``(child, survivor)``.
+#. Compression. Each label that became a child in this batch gets its final
+   root as parent.
+#. Retirement. Each lane in turn streams the labels of its unmarked previous
+   runs (retire candidates) at the engine's pace. For each candidate the engine
+   finds the root. A root whose state is retired is skipped. A root whose
+   last-row tag equals the tag of the candidate's own row (the previous phase)
+   is retired: its record is marked retired, its OBJECT descriptor is queued if
+   its pixel count reaches ``MIN_PIXELS``, and a retirement event is sent to the
+   curvature unit. Candidates with label 0 are skipped.
+#. Label recycling. Labels that left use in the previous settle are appended to
+   the free list (see `Label space`_).
+#. The lanes swap their run-record halves, and the next phase may start.
+
+Phase tags
+~~~~~~~~~~
+
+Every phase has a 2-bit tag, which counts phases modulo 4, and the line number
+of its camera line. The last-row tag of a component is the tag of the last
+phase that added a run to it. Because phase tags are consecutive, a root that
+a candidate of phase ``p`` names has tag ``p`` (the object did not continue) or
+``p + 1`` (it did), and the two never compare equal.
+
+Union flush
+~~~~~~~~~~~
+
+The engine's union queue holds 16 requests. When it is full, the engine raises
+``row_hold``. A lane that sees ``row_hold`` stops at its next run boundary, or
+at once while it holds a union request that the engine has not accepted, and
+then reports ``row_held`` once it has no outstanding find and no event waiting.
+When every lane is held, every bank is idle and the curvature unit is idle, the
+engine performs the queued unions and their compression, and releases
+``row_hold``. A lane that was held discards every root it found before the
+flush and finds them again before it sends an accumulate or a point. A held
+union request is sent unchanged after the flush, because the engine finds the
+roots of both labels of every union itself. A row with many joins is therefore
+slower but never stops.
+
+Unions
+~~~~~~
+
+A union ``(a, b)`` finds the roots ``ra`` and ``rb``. Nothing is done when they
+are equal or when either label is 0. Otherwise the smaller root label survives,
+and the engine writes the merged record to the survivor and makes the other
+root a child. The merged record is:
+
+* pixel count: saturating sum;
+* bounding-box columns: minimum of the left columns, maximum of the right ones;
+* top row: the earlier of the two, taken as the one further back from the
+  current line modulo 512;
+* last-row tag: the later of the two (the current phase's tag if either has it);
+* edge history: see `Edge history`_.
+
+Label space
+~~~~~~~~~~~
+
+There are 2,048 labels of 11 bits. Label 0 is the overflow label, which is
+never retired or reported, and which every union discards. A label's bank is
+``label[1:0]`` and its address within the bank is ``label[10:2]``.
+
+After reset, labels are issued in increasing order from 1 to 2,047 by a counter,
+and then from a free list. A label leaves use as a union child or as a retired
+root. It is pushed onto a pending list at once, and that list is appended to
+the free list at the end of the following settle. By then no run record, no
+candidate and no queued union can name it. The free list and the pending lists
+are linked through bits 10:0 of the edge-history word, which is no longer used
+once a label has left use, so a child keeps its parent link until it is freed.
+
+The engine keeps every lane's label queue (8 entries) filled during a phase, at
+a higher priority than its own bank traffic. A lane that has started more than
+8 new objects in one phase before the queue is refilled takes label 0.
+
+Memories and formats
+--------------------
+
+Line buffer
+~~~~~~~~~~~
+
+Each lane has one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` line buffer.
+
+=============  ====================================================
+Words          Contents
+=============  ====================================================
+0 to 119       mask ring: five strip lines of 24 words (slot s at 24s)
+120 to 315     run records, half A (196 runs)
+316 to 511     run records, half B (196 runs)
+=============  ====================================================
+
+Mask word ``w`` of a strip line holds strip columns ``32w`` to ``32w + 31``,
+with column ``32w`` in bit 0. The current and previous halves alternate every
+phase.
+
+A run record is 32 bits.
+
+======  ======  ===========================================================
+Bits    Field   Meaning
+======  ======  ===========================================================
+9:0     start   strip column of the first pixel
+19:10   end     strip column of the last pixel
+30:20   label   label that the run took
+31      (zero)  written as 0; touched marks are kept in a register per half
+======  ======  ===========================================================
+
+Component record
+~~~~~~~~~~~~~~~~
+
+Each bank holds two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros at one address:
+the record macro and the edge-history macro. A bank entry is the 128-bit
+concatenation ``{edge, record}``.
+
+======  ===========  ======================================================
+Bits    Field        Meaning
+======  ===========  ======================================================
+10:0    parent       parent label; equal to the entry's own label at a root
+12:11   state        0 free, 1 live, 2 child, 3 retired
+28:13   count        pixel count, saturating at 65,535
+40:29   left         leftmost column of the bounding box (0 to 3,071)
+52:41   right        rightmost column of the bounding box
+61:53   top          first row, line number modulo 512
+63:62   tag          tag of the last phase that added a run
+======  ===========  ======================================================
+
+Edge history
+~~~~~~~~~~~~
+
+The edge-history word holds the left and right edges of the object's current
+and previous row, as 8-bit offsets from the record's left column, saturating at
+255, and the step codes of the eight finished rows before them.
+
+======  ==========  ========================================================
+Bits    Field       Meaning
+======  ==========  ========================================================
+31:0    steps       eight steps of 4 bits, newest in 3:0; in each step bits
+                    1:0 code the left edge and bits 3:2 the right edge
+39:32   prev_right  right edge of the previous row
+47:40   prev_left   left edge of the previous row
+55:48   cur_right   right edge of the current row
+63:56   cur_left    left edge of the current row
+======  ==========  ========================================================
+
+Step codes are 0 none, 1 flat, 2 inward and 3 outward. The left edge moves
+inward when its column grows and outward when it shrinks. The right edge moves
+inward when its column shrinks and outward when it grows.
+
+The row edges are the leftmost start and the rightmost end of the object's runs
+in that row, so the result is the same in any arrival order. An init writes
+``cur_left`` 0, ``cur_right`` as the run's length less one, ``prev`` edges 0 and
+all steps 0. An accumulate whose tag differs from the record's tag is the
+object's first run of a new row, and the bank then:
+
+#. computes the step of the finished row (the stored current row against the
+   stored previous row) when the finished row is not the object's top row, and
+   shifts it into the steps;
+#. sends an edge event to the curvature unit with the root, the new steps and
+   the stored previous row's edges as columns;
+#. moves the current edges to the previous ones and starts the current row with
+   the new run.
+
+Otherwise the accumulate widens the current edges. Whenever the left column of
+the bounding box moves left by ``d``, every stored offset grows by ``d``.
+
+At a union the engine rebuilds the survivor's edge word. For each of the two
+roots, the edges of the current phase's row are its current edges if its tag is
+the current phase's, and absent otherwise. Its edges of the previous phase's row
+are its current edges if its tag is the previous phase's, its previous edges if
+its tag is the current phase's and its top row is not the current line, and
+absent otherwise. The merged current and previous edges are the minimum left and
+maximum right edge over the roots where present, rebased to the merged left
+column, and the merged steps are all 0. The child's edge word becomes its
+pending-list link.
+
+Banks and the crossbar
+----------------------
+
+Bank requests
+~~~~~~~~~~~~~
+
+A request carries an operation, a label and a 128-bit payload.
+
+==========  ====  ==========================================================
+Operation   Code  Action
+==========  ====  ==========================================================
+read        1     read the entry; the response carries the label and all 128
+                  bits
+init        2     write a new live root from the run fields
+accumulate  3     read, add the run, write back two cycles later
+write       4     write all 128 bits of the payload
+==========  ====  ==========================================================
+
+For init and accumulate the payload holds the run: bits 11:0 the start column
+(chip column), 23:12 the end column, 25:24 the phase tag and 34:26 the line
+number modulo 512. Only the engine issues write. Lanes issue read, init and
+accumulate.
+
+Every requester has at most one read outstanding. Inits, accumulates and writes
+are posted and get no response.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The crossbar joins five requesters (the four lanes and the engine, requester 4)
+to four banks. Each bank has a round-robin arbiter that holds a requester's
+request until it is granted and never grants the same requester two cycles
+running while another waits, so a requester has one request in flight to a bank
+and the order of requests from one requester to one bank is kept.
+
+=====  ============================================  =====================
+Edge   Stage                                         Place
+=====  ============================================  =====================
+0      request register                              requester port
+1      arbitration and 5:1 select, bank input reg.   hub, bank controller
+2      macro samples address and control             macro pins
+3      read register                                 macro pins
+4      response select, response register            hub, requester port
+=====  ============================================  =====================
+
+An uncontended read returns in 4 cycles from the request register to the
+response register, and the limit is 6 cycles from every requester to every
+bank. An accumulate reads at edge 2 and writes at edge 4. A request for the same
+address at edge 3 takes the pending write's data by forwarding, and the bank
+accepts no request in the cycle of a write.
+
+A bank is idle when its input register and pipeline hold nothing. The settle and
+a flush wait for every bank to be idle.
+
+Concave points and split lines
+------------------------------
+
+Split lines come from two kinds of concave points.
+
+Neck
+~~~~
+
+Objects touching one above the other show a neck in the edge history. An edge
+event with steps ``h[0]`` (newest) to ``h[7]`` reports a neck when both sides of
+``h[0]`` are outward, and some ``h[j]`` with ``j`` from 1 to 7 has both sides
+inward while no step between them has an outward side. The split line is
+horizontal, in the row before the finished one, from its left edge to its right
+edge. The steps between the inward and the outward step may be flat, or inward
+on one side.
+
+Join and split points
+~~~~~~~~~~~~~~~~~~~~~
+
+Objects touching side by side show a top point and a bottom point. Runs here are
+whole-line runs, with seams removed.
+
+* A current run that touches previous runs ``P(i)`` and ``P(i+1)``, adjacent in
+  the sorted list of the previous runs that it touches, gives a top point in the
+  current row at column ``floor((end(P(i)) + start(P(i+1))) / 2)``. Its object
+  is the current run's root.
+* A previous run touched by adjacent current runs ``C(j)`` and ``C(j+1)`` gives
+  a bottom point in the current row at column
+  ``floor((end(C(j)) + start(C(j+1))) / 2)``. Its object is the previous run's
+  root.
+
+Lanes find the points whose two runs both lie in their strip. The engine finds
+the points whose runs lie on both sides of a seam from the seam reports.
+
+Pairing
+~~~~~~~
+
+The curvature unit stores top points in a table of 16 entries, each with its
+root, column and line. A bottom point pairs with the stored entry of the same
+root that comes from an earlier line and has the nearest column, the smaller
+column on a tie, and the pair is sent as a JOIN split line from the top point to
+the bottom point. The entry is then freed. A bottom point with no such entry is
+discarded. A top point that finds the table full is dropped and counted.
+
+The engine sends each union as a rename ``(child, survivor)`` and each retired
+root as a retirement, in order with the points. A rename changes every entry of
+the child to the survivor, and a retirement frees every entry of the root, so
+no entry names a label once it can be reused.
+
+Descriptors
+-----------
+
+Every descriptor is 10 bytes, sent most significant byte first. Fields are
+packed from the most significant bit of the first byte.
+
+=========  ==========================================================
+Type       Fields after the type byte
+=========  ==========================================================
+0x01       OBJECT: bottom line (16), height (16), left column (16),
+           right column (16), pixel count (16)
+0x02       NECK split line: line (16), left column (16), line again (16),
+           right column (16), zero (8)
+0x03       JOIN split line: top line (16), top column (16), bottom line (16),
+           bottom column (16), zero (8)
+=========  ==========================================================
+
+Lines are camera line numbers modulo 65,536, counted from the first line after
+reset, dropped lines included. The bottom line of an object is the line of its
+last row, and its height is that line less the top row, modulo 512, plus 1.
+
+OBJECT descriptors of one settle are queued in the order of the lanes' candidate
+streams (lane 0 first, each from left to right), which is the order of the
+leftmost run of each object in its last row. Split lines are queued as they are
+found. The bench compares descriptors as a multiset per line, since the order
+between split lines and objects is free.
+
+Overload and errors
+-------------------
+
+Labeling never waits on the descriptor port, and the camera is never stopped.
+
+* At each line start the input stage checks that every lane's mask ring has a
+  free slot. If one has not, the whole line is dropped, counted in
+  ``DROP_LINES``, and ``STATUS.line_drop`` is set.
+* While a line is written, each lane counts the runs of its strip. A line with
+  more than 196 runs in any strip is dropped for all lanes before its phase
+  starts, counted in ``DROP_ROWS``, and ``STATUS.row_drop`` is set. A dropped
+  line has sent no bank request, so no object is changed by it.
+* A line that ends before its 384th byte is dropped in the same way and counted
+  in ``DROP_LINES``.
+* After one or more dropped lines the engine runs one empty phase before the
+  next kept line. That phase retires every open object, so no run joins across
+  the gap.
+* A descriptor that finds the 8-entry descriptor queue full is dropped, counted
+  in ``DESC_DROP`` and sets ``STATUS.desc_drop``. An event that finds a
+  curvature queue or the point table full is dropped, counted in
+  ``CURVE_DROP`` and sets ``STATUS.curve_drop``.
+* Every counter saturates.
+
+Throughput
+----------
+
+At 100,000 lines/s a line has 1,149 core cycles. The requirement is an average
+of at most 864 cycles a line on sorter images. A sparse sorter line costs about
+24 word cycles, 6 cycles a run, 20 to 25 cycles a union and 8 cycles a retire
+candidate, or 300 to 450 cycles. The figure is taken from ``LINES`` and
+``BUSY`` (cycles from a phase's start to the end of its settle) as ``BUSY`` over
+``LINES``.
+
+Units
+-----
+
+================  =====  ====================================================
+Unit              Count  Function
+================  =====  ====================================================
+lw_lane           4      mask ring, run extraction, matching, line buffer,
+                         request port, seam reports, join and split points
+lw_bank           4      request register, read-modify-write pipeline, two
+                         512x64 macros, edge events
+lw_xbar           1      5x4 crossbar, per-bank round-robin arbitration,
+                         response return
+lw_seam           1      row sequencer, seam joins, unions, compression,
+                         retirement, free list, label queues
+lw_curve          1      neck detection, point table and pairing
+lw_fmt            1      descriptor queue and byte-serial east port
+lw_cam_in         1      camera capture, word packing, asynchronous FIFO,
+                         line checks and mask distribution
+lw_spi, lw_regs   1      SPI slave, registers, status and interrupt
+lw_clock          1      clock muxes, descriptor divider and forwarded clock
+lw_reset_sync     4      reset synchronizers
+lw_core           1      core: lanes, crossbar, banks and engines
+ludwigite         1      chip: pad ring, core and process monitor
+================  =====  ====================================================
+
+SRAMs, clock gates and synchronizers are instantiated only inside the wrappers
+``lw_sram_512x32``, ``lw_sram_512x64``, ``lw_clock_gate`` and ``lw_sync``. The
+process monitor ``lw_monitor`` is a black box with its own LEF, Liberty for the
+three corners and a behavioural model.
+
+Lane count
+~~~~~~~~~~
+
+The parameter ``LANES`` (4 or 3) sets the strip width (3,072 / ``LANES``), the
+words of a strip line, the seams and the line buffer. With three lanes each
+strip is 1,024 columns, the line buffer is ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+(words 0 to 159 hold five 32-word lines, and two halves of 432 runs follow), and
+the line budget becomes 1,120 cycles.
+
+Seam reports
+~~~~~~~~~~~~
+
+A lane reports its runs that touch the first or the last column of its strip.
+
+===========  ===============================================================
+Report       Contents
+===========  ===============================================================
+CUR_LEFT     current run touching strip column 0: its label, and the start
+             column of the leftmost previous run in the strip that it touches
+CUR_RIGHT    current run touching the last column: its label, and the end
+             column of the rightmost previous run in the strip that it touches
+PREV_LEFT    previous run touching strip column 0: its label, and the start
+             column of the leftmost current run in the strip that touches it
+PREV_RIGHT   previous run touching the last column: its label, and the end
+             column of the rightmost current run in the strip that touches it
+===========  ===============================================================
+
+At the seam between lane k and lane k+1, with ``CR`` and ``PR`` from lane k and
+``CL`` and ``PL`` from lane k+1, the engine queues the unions ``CR``-``CL``,
+``CR``-``PL`` and ``PR``-``CL`` for each pair that is present. A top point
+across the seam is found for the current run made of ``CR`` or ``CL`` or both.
+Its two previous runs are the rightmost one on the left side (the one named in
+``CR``, or ``PR`` when only ``CL`` is present and ``PR`` exists) and the
+leftmost one on the right side (named in ``CL``, or ``PL`` when only ``CR`` is
+present). A point is found when both exist and they are not the two halves of
+one previous run, that is unless the left one ends at the seam's last column and
+the right one starts at the next. Bottom points across the seam are found in
+the same way with current and previous exchanged. The point's object is the
+label of ``CR`` (or ``CL``) for a top point and of ``PR`` (or ``PL``) for a
+bottom point.
+
+Clocks, resets and modes
+------------------------
+
+============  =======================  =======================  ==============
+Clock         Source                   Period                   Domain
+============  =======================  =======================  ==============
+clk_core      pad, north               8.70 ns (func), 40 ns    lanes, crossbar,
+                                       (shift)                  banks, engines
+cam_clk       pad, west                10.0 ns                  camera capture
+spi_sclk      pad, north               100 ns                   SPI shift reg.
+desc_clk_div  clk_core divided by 2    17.40 ns                 east port
+desc_clk      forwarded, east pad      17.40 ns                 board side
+============  =======================  =======================  ==============
+
+``cam_clk`` and ``spi_sclk`` are asynchronous to ``clk_core``. Camera words
+cross in a 16-word FIFO with Gray pointers. SPI frames cross by a toggle
+handshake with static data. ``desc_clk_div`` is made by a divider register
+followed by a clock gate cell, and ``desc_clk`` is its copy on the east pad.
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
+the destination period, with ``set_false_path -hold``.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+each of the core, camera and descriptor domains. The control register holds a
+soft reset bit for the camera, core and descriptor domains, so each can be held
+in reset alone. The register block is outside the core soft reset. What each
+reset does at the ports is given in :doc:`interface`.
+
+The modes are func and shift. In shift, ``test_mode`` is 1, every domain is
+clocked by ``clk_core`` at 25 MHz, ``scan_en`` is a timed input, and eight
+chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k (0 to 3)
+passes through lane k's own chain, and chains 4 to 7 hold top flip-flops only,
+balanced within 10%. Lanes and banks each have a clock gate with a test enable.
+A lane's port registers are on its ungated clock, and its gate also opens for a
+valid transfer on ``mask_``, ``row_`` or ``lbl_``.
+
+Floorplan
+---------
+
+The core is about 2,200 um square at 50% utilization, counted as standard cells
+and macros, the monitor included, over the core area. The die is about 2,900 um
+square with 80 x 180 um pad cells, 70 um bond pads and a seal ring. The core
+outline is fixed at RTL freeze.
+
+The eight bank macros stand along the core edges in a pinwheel, each pair with
+its pins facing the centre. Bank 0 is a row of two R0 macros along the north
+edge and bank 2 a row of two MX macros along the south edge, east of the
+keep-out. Banks 1 and 3 are columns of two macros, R270 on the east edge and R90
+on the west edge, the west column starting above the keep-out. A 100 um gap
+between the two macros of each bank passes the pad signals and the clock trunk.
+
+The four lanes, about 580 um square, stand in the corners of the interior: lane
+0 north-west, lane 1 north-east, lane 2 south-west and lane 3 south-east. The
+cross between them is about 500 um wide. Its centre holds the hub (crossbar,
+engine and curvature unit, about 7,400 cells), and its arms carry each bank's
+wires from the hub to its controller. The camera input is just inside the west
+column, the formatter inside the east column and the SPI registers below the
+north row. The south-west corner holds the 350 x 350 um monitor keep-out, a hard
+placement blockage with routing blockages on Metal1 to Metal5.
+
+The longest lane-to-bank path, from lane 1 to the far end of bank 2, is about
+2.0 mm each way and has a full cycle. At an estimated 2.5 ns for the hop it
+leaves about 5 ns of slack.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 is fed from the core pads on all four
+sides, and a TopMetal1 and TopMetal2 mesh covers the core, the keep-out
+included. In the north and south rows, horizontal Metal5 straps cross the
+macros' vertical Metal4 supply stripes. In the east and west columns the stripes
+are horizontal, and vertical TopMetal1 straps reach them through Via4 and
+TopVia1 stacks. The lane has Metal5 straps and TopMetal1 supply pins, and the
+top joins them from TopMetal2. The 3% static drop per rail is shared as 1%
+inside the lane and 2% at the top.
