@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same documents.
+Each finding below was worked as a concrete case. The fix is in the
+specification (:doc:`plan`, :doc:`interface`), and the last column names the
+test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two touching nuts share a root. The left lobe ends a row before the
+       right one, and a tag check made one phase late reads a later row, so a
+       live object is retired and its label freed while still named.
+     - high
+     - Candidates are checked at the settle, after the row's unions. A root
+       retires only when its tag equals the candidate's own phase tag, and a
+       union keeps the later tag.
+     - bench ``shapes``; model ``label_protocol.m`` (continuing object never
+       retired)
+   * - DR-2
+     - Two round nuts side by side join and part again. Neither edge turns
+       inward then outward, so no neck is found.
+     - high
+     - Lanes and the engine send top and bottom concave points, which the
+       curvature unit pairs into JOIN split lines.
+     - bench ``shapes`` and ``workload``
+   * - DR-3
+     - A line of specks gives hundreds of retire candidates, and an alternating
+       row over a thousand unions. A bounded queue emptied only at the settle
+       fills and the chip hangs.
+     - high
+     - Candidates are streamed from the line buffer at the settle. The union
+       queue holds 16, and a full queue triggers a union flush in mid-phase.
+     - bench ``dense``; model ``label_protocol.m`` (no deadlock)
+   * - DR-4
+     - After reset no lane has row work, so its clock gate is off when the
+       first mask words arrive.
+     - high
+     - Port registers run on the ungated clock, and the gate also opens for a
+       valid transfer on ``mask_``, ``row_`` or ``lbl_``.
+     - every bench run (first line after reset); gate-level simulation
+   * - DR-5
+     - With three lanes the five-line ring needs 160 words, and a four-lane
+       checkerboard strip needs 386 run records against 384 words.
+     - high
+     - The map follows ``LANES``. With four lanes the ring is words 0 to 119
+       and two 196-run halves follow. A line with more runs is dropped before
+       its phase and counted.
+     - bench ``dense``; synthesis at ``LANES`` 4
+   * - DR-6
+     - Two checkerboard rows take about 27 line periods to settle, and the
+       ring overflows while the camera cannot be stopped.
+     - high
+     - A line that finds a lane's ring full is dropped whole, counted and
+       reported on ``irq``. An empty phase follows, so no run joins across the
+       gap.
+     - bench ``dense``
+   * - DR-7
+     - The ejector holds ``desc_ready`` low for 100 us and the stall reaches
+       back to the banks, so lines are lost or retirement lags.
+     - high
+     - The descriptor port never stalls labeling. A full queue drops and
+       counts, and retirement ends inside each settle.
+     - bench ``stall``
+   * - DR-8
+     - A camera soft reset clears the FIFO write pointer while the read pointer
+       is 11, and every later line is shifted.
+     - high
+     - A camera or core reset resets both pointers, each side released in its
+       own domain. Words carry a line-start bit and the core discards words
+       until one carries it.
+     - bench ``resets``
+   * - DR-9
+     - With the free list empty, runs in two lanes take label 0 and unions
+       through label 0 join objects far apart.
+     - high
+     - Every union that names label 0 is discarded, and a run touching label 0
+       and a real root takes the real root.
+     - bench ``labels``; model ``label_protocol.m`` (separated objects never
+       share a root)
+   * - DR-10
+     - The SPI domain's reset is released on a clock that runs only during a
+       transfer, so the first frame after reset loses bits.
+     - medium
+     - The SPI shift register and bit counter are cleared asynchronously while
+       ``spi_cs_n`` is high or ``rst_n`` low, and all registers are in the
+       core domain.
+     - bench ``spi``
+   * - DR-11
+     - Rotated bank macros' Metal4 supply stripes run parallel to the Metal5
+       straps, so four macros had no supply, and one column faced the pad ring.
+     - high
+     - East column R270, west column R90, reached by vertical TopMetal1 straps
+       through Via4 and TopVia1 stacks.
+     - chip grid, lvs and macros checks; floorplan targets check
+   * - DR-12
+     - The hub does not fit a 300 um crossing, and the longest lane-to-bank
+       path is 2.0 mm, not 1.3 mm.
+     - medium
+     - The centre is about 500 um wide and lanes about 580 um square. The
+       longest path is stated as 2.0 mm.
+     - chip placement run; floorplan note
+   * - DR-13
+     - One run touches 18 objects. Sixteen unions fill the queue, the engine
+       waits for the lane's run boundary, and the lane waits for a queue entry.
+     - high
+     - A lane holding a blocked union counts as held, and the engine finds the
+       roots of both labels of every union itself.
+     - bench ``dense``
+   * - DR-14
+     - A line dropped for too many runs after its phase began has already
+       changed the banks, so open objects never retire and labels leak.
+     - high
+     - Runs are counted while mask words are written, and the drop is decided
+       for all lanes before the phase starts.
+     - bench ``dense``
+   * - DR-15
+     - A top point stored under one root is renamed by the same row's union,
+       so its bottom point finds no partner.
+     - high
+     - The engine sends each union and retirement to the curvature unit in
+       order with the points, and the table renames or frees its entries.
+     - bench ``shapes``
+   * - DR-16
+     - After a flush an older child leads to a label that is no longer a root,
+       and an accumulate lands in a non-root.
+     - high
+     - A find follows parent links until it reads a root.
+     - bench ``dense``; model ``label_protocol.m`` (chain after a flush)
+   * - DR-17
+     - ``spi_cs_n`` rises 5 ns after the last edge and clears the write data
+       before the core has sampled it.
+     - medium
+     - The completed address and data are held in a register on ``spi_sclk``
+       that ``spi_cs_n`` does not clear, until the core takes them.
+     - bench ``spi``
