@@ -358,8 +358,8 @@ packed from the most significant bit of the first byte.
 =========  ==========================================================
 Type       Fields after the type byte
 =========  ==========================================================
-0x01       OBJECT: bottom line (16), height (16), left column (16),
-           right column (16), pixel count (16)
+0x01       OBJECT: bottom line (16), height (16), left column (12),
+           right column (12), pixel count (16)
 0x02       NECK split line: line (16), left column (16), line again (16),
            right column (16), zero (8)
 0x03       JOIN split line: top line (16), top column (16), bottom line (16),
