@@ -1,0 +1,651 @@
+`timescale 1ns / 1ps
+/* verilator lint_off ZERODLY */
+
+module ludwigite_tb;
+
+  // chip ports
+  logic       clk_core = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       cam_clk = 1'b0;
+  logic       cam_valid = 1'b0;
+  logic       cam_line_start = 1'b0;
+  logic [7:0] cam_data = 8'h00;
+  wire        desc_clk;
+  wire        desc_valid;
+  logic       desc_ready = 1'b1;
+  wire  [7:0] desc_data;
+  logic       spi_sclk = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  wire        spi_miso;
+  wire        status;
+  wire        irq;
+  logic       mon_en = 1'b0;
+  wire        mon_out;
+
+  ludwigite dut (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .cam_clk        (cam_clk),
+    .cam_valid      (cam_valid),
+    .cam_line_start (cam_line_start),
+    .cam_data       (cam_data),
+    .desc_clk       (desc_clk),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .spi_sclk       (spi_sclk),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .status         (status),
+    .irq            (irq),
+    .mon_en         (mon_en),
+    .mon_out        (mon_out)
+  );
+
+  // register map
+  localparam logic [6:0] REG_LINES_LO = 7'h05;
+  localparam logic [6:0] REG_BUSY_LO = 7'h07;
+  localparam logic [6:0] REG_DESC_DROP = 7'h0C;
+
+  // program operations, as written by tests/gen_cases.py
+  localparam int OP_WAIT_NS = 'h01;
+  localparam int OP_WAIT_SLOT = 'h02;
+  localparam int OP_SPI_WRITE = 'h03;
+  localparam int OP_SPI_WRITE_LATE = 'h04;
+  localparam int OP_SPI_CHECK = 'h05;
+  localparam int OP_SPI_RANGE = 'h06;
+  localparam int OP_READ32_RANGE = 'h07;
+  localparam int OP_RESET = 'h08;
+  localparam int OP_CAM_TRIGGER = 'h09;
+  localparam int OP_READY = 'h0A;
+  localparam int OP_EPOCH = 'h0B;
+  localparam int OP_ABANDON = 'h0C;
+  localparam int OP_CHECK_PIN = 'h0D;
+  localparam int OP_WAIT_CAM_DONE = 'h0E;
+  localparam int OP_WAIT_DESC_IDLE = 'h0F;
+  localparam int OP_FIGURE = 'h10;
+  localparam int OP_IGNORE = 'h11;
+  localparam int OP_DROP_CHECK = 'h12;
+  localparam int OP_SPI_PARTIAL = 'h13;
+  localparam int OP_WAIT_HELD = 'h14;
+  localparam int OP_SHADOW_CHECK = 'h15;
+  localparam int OP_SPI_BITS = 'h16;
+  localparam int OP_END = 'h1F;
+
+  localparam int SLOT_IDLE = 'h01;
+  localparam int SLOT_SHORT = 'h02;
+  localparam int SLOT_GAPS = 'h04;
+  localparam int SLOT_TRIGGER = 'h08;
+  localparam int SLOT_PATTERN = 'h10;
+  localparam int SLOT_END = 'h80;
+
+  localparam int MAY_DROP = 1;
+  localparam int MAY_MISS = 2;
+
+  localparam int LINE_BYTES = 384;
+  localparam int LINE_CYCLES = 1000;
+  localparam int DESC_BYTES = 10;
+  localparam int MAX_RECEIVED = 8192;
+  localparam int MAX_EXPECTED = 8192;
+  localparam int MAX_IGNORE = 16;
+  localparam int MAX_ABANDON = 16;
+
+  // case files
+  logic [31:0] line_mem [0:262143];
+  logic [31:0] prog_mem [0:16383];
+  logic [31:0] expect_mem [0:65535];
+  string       test_name;
+  string       cases_dir;
+
+  // bench state
+  real         core_period = 8.70;
+  int          failures = 0;
+  int          epoch = 0;
+  bit          started = 1'b0;
+  realtime     last_cs_rise = 0.0;
+  realtime     last_rst_rise = 0.0;
+  realtime     release_ref = 0.0;
+  logic [15:0] last_read [0:127];
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.70;
+    end
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  always #5 cam_clk = ~cam_clk;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("FAIL at %0.3f us: %s", $realtime / 1000.0, message);
+  endtask
+
+  // camera port
+  longint      cam_cycle = 0;
+  int          cam_slot = -1;
+  bit          cam_done = 1'b0;
+  bit          trigger_armed = 1'b0;
+  realtime     trigger_time = 0.0;
+  logic [7:0]  line_bytes [0:LINE_BYTES-1];
+  logic [31:0] cam_random = 32'h1357_9bdf;
+
+  always @(posedge cam_clk) cam_cycle <= cam_cycle + 1;
+
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  task automatic set_pixels(input int first, input int last);
+    for (int c = first; c <= last; c++) begin
+      line_bytes[c >> 3][c & 7] = 1'b1;
+    end
+  endtask
+
+  initial begin : camera
+    int ptr;
+    int slot;
+    int flags;
+    int count;
+    int nbytes;
+    longint next_cycle;
+    logic [31:0] header;
+    logic [31:0] word;
+
+    ptr = 0;
+    slot = 0;
+    wait (started);
+    next_cycle = cam_cycle;
+    forever begin
+      header = line_mem[ptr];
+      ptr++;
+      if (header[31:24] != 8'hA5) begin
+        fail($sformatf("line file out of step at word %0d", ptr - 1));
+        break;
+      end
+      flags = int'(header[23:16]);
+      count = int'(header[15:0]);
+      if ((flags & SLOT_END) != 0) break;
+
+      // line image
+      nbytes = LINE_BYTES;
+      if ((flags & SLOT_SHORT) != 0) begin
+        nbytes = int'(line_mem[ptr]);
+        ptr++;
+      end
+      for (int b = 0; b < LINE_BYTES; b++) line_bytes[b] = 8'h00;
+      if ((flags & SLOT_PATTERN) != 0) begin
+        word = line_mem[ptr];
+        ptr++;
+        for (int c = int'(word[31:16]); c < LINE_BYTES * 8; c += int'(word[15:0])) begin
+          line_bytes[c >> 3][c & 7] = 1'b1;
+        end
+      end
+      for (int i = 0; i < count; i++) begin
+        word = line_mem[ptr];
+        ptr++;
+        set_pixels(int'(word[27:16]), int'(word[11:0]));
+      end
+
+      // start time
+      if ((flags & SLOT_TRIGGER) != 0) begin
+        wait (trigger_armed);
+        trigger_armed = 1'b0;
+        if ($realtime < trigger_time) #(trigger_time - $realtime);
+        @(negedge cam_clk);
+      end else begin
+        while (cam_cycle < next_cycle) @(negedge cam_clk);
+      end
+      next_cycle = cam_cycle + longint'(LINE_CYCLES);
+      cam_slot = slot;
+      slot++;
+      if ((flags & SLOT_IDLE) != 0) continue;
+
+      // bytes, with idle cycles inside the line when asked
+      for (int b = 0; b < nbytes; b++) begin
+        if ((flags & SLOT_GAPS) != 0) begin
+          cam_random = next_random(cam_random);
+          while (cam_random[2:0] == 3'd0) begin
+            cam_valid = 1'b0;
+            cam_line_start = 1'b0;
+            cam_data = 8'h00;
+            @(negedge cam_clk);
+            cam_random = next_random(cam_random);
+          end
+        end
+        cam_valid = 1'b1;
+        cam_line_start = (b == 0);
+        cam_data = line_bytes[b];
+        @(negedge cam_clk);
+      end
+      cam_valid = 1'b0;
+      cam_line_start = 1'b0;
+      cam_data = 8'h00;
+    end
+    cam_done = 1'b1;
+  end
+
+  // descriptor port
+  int          ready_mode = 0;
+  int          ready_param = 0;
+  bit          ready_held = 1'b0;
+  logic [31:0] ready_random = 32'h2468_ace1;
+  logic [7:0]  partial [0:DESC_BYTES-1];
+  int          partial_count = 0;
+  logic [79:0] received [0:MAX_RECEIVED-1];
+  int          received_epoch [0:MAX_RECEIVED-1];
+  int          received_count = 0;
+  int          idle_data_errors = 0;
+  realtime     desc_active_time = 0.0;
+
+  logic [79:0] abandoned [0:MAX_ABANDON-1];
+  int          abandoned_bytes [0:MAX_ABANDON-1];
+  int          abandoned_epoch [0:MAX_ABANDON-1];
+  int          abandoned_count = 0;
+
+  task automatic abandon_partial();
+    logic [79:0] value;
+    if (partial_count == 0) return;
+    value = '0;
+    for (int i = 0; i < partial_count; i++) value[79 - 8 * i -: 8] = partial[i];
+    if (abandoned_count < MAX_ABANDON) begin
+      abandoned[abandoned_count] = value;
+      abandoned_bytes[abandoned_count] = partial_count;
+      abandoned_epoch[abandoned_count] = epoch;
+      abandoned_count++;
+    end
+    $display("INFO at %0.3f us: descriptor abandoned after %0d bytes", $realtime / 1000.0, partial_count);
+    partial_count = 0;
+  endtask
+
+  always @(negedge desc_clk) begin
+    if (started && rst_n) begin
+      if (desc_valid === 1'b1) begin
+        desc_active_time = $realtime;
+        if (desc_ready) begin
+          partial[partial_count] = desc_data;
+          partial_count++;
+          if (partial_count == DESC_BYTES) begin
+            if (received_count < MAX_RECEIVED) begin
+              for (int i = 0; i < DESC_BYTES; i++) received[received_count][79 - 8 * i -: 8] = partial[i];
+              received_epoch[received_count] = epoch;
+              received_count++;
+            end else if (received_count == MAX_RECEIVED) begin
+              fail($sformatf("more than %0d descriptors received", MAX_RECEIVED));
+              received_count++;
+            end
+            partial_count = 0;
+          end
+        end
+      end else if (desc_data !== 8'h00 || desc_valid !== 1'b0) begin
+        idle_data_errors++;
+        if (idle_data_errors <= 4) begin
+          fail($sformatf("desc_data is %h with desc_valid %b, expected 00 with desc_valid 0", desc_data, desc_valid));
+        end
+      end
+    end
+  end
+
+  always @(posedge desc_clk) begin
+    #1;
+    case (ready_mode)
+      0: desc_ready = 1'b1;
+      1: desc_ready = 1'b0;
+      2: begin
+        ready_random = next_random(ready_random);
+        desc_ready = (ready_random % 100) >= ready_param;
+      end
+      3: begin
+        if (!ready_held && partial_count == ready_param) begin
+          desc_ready = 1'b0;
+          ready_held = 1'b1;
+        end else if (!ready_held) begin
+          desc_ready = 1'b1;
+        end
+      end
+      default: desc_ready = 1'b1;
+    endcase
+  end
+
+  // SPI frames, mode 0
+  task automatic spi_frame(input logic [31:0] frame, input int bits, input bit late, output logic [15:0] value);
+    realtime earliest;
+    bit read;
+    read = frame[31];
+    value = '0;
+    earliest = last_cs_rise + 100.0;
+    if (last_rst_rise + 100.0 > earliest) earliest = last_rst_rise + 100.0;
+    if ($realtime < earliest) #(earliest - $realtime);
+    spi_cs_n = 1'b0;
+    for (int n = 0; n < bits; n++) begin
+      spi_mosi = n < 32 ? frame[31 - n] : 1'b0;
+      #50;
+      spi_sclk = 1'b1;
+      if (read && n < 32) begin
+        if (n >= 16) value[31 - n] = spi_miso;
+        else if (spi_miso !== 1'b0) fail($sformatf("spi_miso is %b at bit %0d of a read of %h, expected 0", spi_miso, 31 - n, frame[30:24]));
+      end
+      if (n == 31) release_ref = $realtime;
+      if (n == bits - 1 && late) begin
+        #5;
+        spi_cs_n = 1'b1;
+        last_cs_rise = $realtime;
+        #45;
+        spi_sclk = 1'b0;
+      end else begin
+        #50;
+        spi_sclk = 1'b0;
+      end
+    end
+    spi_mosi = 1'b0;
+    if (!late) begin
+      #50;
+      spi_cs_n = 1'b1;
+      last_cs_rise = $realtime;
+    end
+    if (read && bits == 32) last_read[frame[30:24]] = value;
+  endtask
+
+  task automatic spi_write(input logic [6:0] addr, input logic [15:0] data, input bit late);
+    logic [15:0] unused;
+    spi_frame({1'b0, addr, 8'h00, data}, 32, late, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] addr, output logic [15:0] value);
+    spi_frame({1'b1, addr, 24'h000000}, 32, 1'b0, value);
+  endtask
+
+  task automatic read32(input logic [6:0] addr, output logic [31:0] value);
+    logic [15:0] low;
+    logic [15:0] high;
+    spi_read(addr, low);
+    spi_read(addr + 7'd1, high);
+    value = {high, low};
+  endtask
+
+  // expected descriptors and comparison
+  logic [79:0] expected [0:MAX_EXPECTED-1];
+  int          expected_epoch [0:MAX_EXPECTED-1];
+  int          expected_flags [0:MAX_EXPECTED-1];
+  int          expected_line [0:MAX_EXPECTED-1];
+  bit          expected_used [0:MAX_EXPECTED-1];
+  int          expected_count = 0;
+  int          ignore_epoch [0:MAX_IGNORE-1];
+  int          ignore_low [0:MAX_IGNORE-1];
+  int          ignore_high [0:MAX_IGNORE-1];
+  int          ignore_count = 0;
+  bit          drop_check = 1'b0;
+  int          drop_value = 0;
+
+  function automatic string describe(input logic [79:0] d);
+    case (d[79:72])
+      8'h01: return $sformatf("OBJECT bottom %0d height %0d columns %0d to %0d pixels %0d",
+                              d[71:56], d[55:40], d[39:28], d[27:16], d[15:0]);
+      8'h02: return $sformatf("NECK line %0d columns %0d to %0d (%h)", d[71:56], d[55:40], d[23:8], d);
+      8'h03: return $sformatf("JOIN line %0d column %0d to line %0d column %0d (%h)",
+                              d[71:56], d[55:40], d[39:24], d[23:8], d);
+      default: return $sformatf("unknown %h", d);
+    endcase
+  endfunction
+
+  function automatic int key_line(input logic [79:0] d);
+    if (d[79:72] == 8'h03) return int'(d[39:24]);
+    return int'(d[71:56]);
+  endfunction
+
+  task automatic load_expected();
+    expected_count = int'(expect_mem[0]);
+    if (expected_count > MAX_EXPECTED) begin
+      fail($sformatf("%0d expected descriptors exceed the bench's %0d", expected_count, MAX_EXPECTED));
+      expected_count = MAX_EXPECTED;
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      expected_epoch[i] = int'(expect_mem[1 + 4 * i][31:24]);
+      expected_flags[i] = int'(expect_mem[1 + 4 * i][23:16]);
+      expected[i] = {expect_mem[1 + 4 * i][15:0], expect_mem[2 + 4 * i], expect_mem[3 + 4 * i]};
+      expected_line[i] = int'(expect_mem[4 + 4 * i][15:0]);
+      expected_used[i] = 1'b0;
+    end
+  endtask
+
+  task automatic compare_descriptors();
+    int kept;
+    int matched;
+    int ignored;
+    int unexpected;
+    int missing;
+    int dropped;
+    int found;
+    bit window;
+
+    matched = 0;
+    ignored = 0;
+    unexpected = 0;
+    missing = 0;
+    dropped = 0;
+    kept = received_count < MAX_RECEIVED ? received_count : MAX_RECEIVED;
+    for (int r = 0; r < kept; r++) begin
+      found = -1;
+      for (int e = 0; e < expected_count; e++) begin
+        if (!expected_used[e] && expected_epoch[e] == received_epoch[r] && expected[e] == received[r]) begin
+          if (found < 0 || (expected_flags[found] != 0 && expected_flags[e] == 0)) found = e;
+          if (expected_flags[e] == 0) break;
+        end
+      end
+      if (found >= 0) begin
+        expected_used[found] = 1'b1;
+        matched++;
+        continue;
+      end
+      window = 1'b0;
+      for (int w = 0; w < ignore_count; w++) begin
+        if (ignore_epoch[w] == received_epoch[r] && key_line(received[r]) >= ignore_low[w]
+            && key_line(received[r]) <= ignore_high[w]) window = 1'b1;
+      end
+      if (window) begin
+        ignored++;
+        continue;
+      end
+      unexpected++;
+      if (unexpected <= 20) fail($sformatf("unexpected descriptor %s in reset epoch %0d", describe(received[r]), received_epoch[r]));
+    end
+
+    for (int e = 0; e < expected_count; e++) begin
+      if (expected_used[e]) continue;
+      if ((expected_flags[e] & MAY_DROP) != 0) begin
+        dropped++;
+        continue;
+      end
+      if ((expected_flags[e] & MAY_MISS) != 0) continue;
+      found = -1;
+      for (int a = 0; a < abandoned_count; a++) begin
+        if (found < 0 && abandoned_bytes[a] > 0 && abandoned_epoch[a] == expected_epoch[e]
+            && (expected[e] >> (80 - 8 * abandoned_bytes[a])) == (abandoned[a] >> (80 - 8 * abandoned_bytes[a]))) begin
+          found = a;
+        end
+      end
+      if (found >= 0) begin
+        abandoned_bytes[found] = 0;
+        continue;
+      end
+      missing++;
+      if (missing <= 20) fail($sformatf("missing descriptor %s, queued at line %0d of reset epoch %0d",
+                                          describe(expected[e]), expected_line[e], expected_epoch[e]));
+    end
+
+    if (drop_check && dropped != drop_value) begin
+      fail($sformatf("DESC_DROP reads %0d but %0d descriptors are missing", drop_value, dropped));
+    end
+    if (unexpected > 20 || missing > 20) begin
+      $display("INFO %0d unexpected and %0d missing descriptors in all", unexpected, missing);
+    end
+    $display("INFO descriptors: %0d received, %0d expected, %0d matched, %0d in ignored lines, %0d dropped",
+             received_count, expected_count, matched, ignored, dropped);
+  endtask
+
+  // control program
+  initial begin : control
+    int pc;
+    int code;
+    logic [23:0] arg;
+    logic [15:0] value;
+    logic [31:0] value32;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    $readmemh({cases_dir, "/", test_name, "_lines.hex"}, line_mem);
+    $readmemh({cases_dir, "/", test_name, "_prog.hex"}, prog_mem);
+    $readmemh({cases_dir, "/", test_name, "_expect.hex"}, expect_mem);
+    load_expected();
+    $display("INFO run %s, clk_core period %0.2f ns, %0d expected descriptors", test_name, core_period, expected_count);
+
+    fork
+      begin
+        #(real'(prog_mem[0]) * 1000.0);
+        fail($sformatf("watchdog after %0d us", prog_mem[0]));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // chip reset
+    rst_n = 1'b0;
+    #500;
+    rst_n = 1'b1;
+    last_rst_rise = $realtime;
+    release_ref = $realtime;
+    started = 1'b1;
+
+    pc = 1;
+    forever begin
+      code = int'(prog_mem[pc][31:24]);
+      arg = prog_mem[pc][23:0];
+      pc++;
+      case (code)
+        OP_WAIT_NS: #(real'(arg));
+        OP_WAIT_SLOT: wait (cam_slot >= int'(arg));
+        OP_SPI_WRITE: spi_write(arg[22:16], arg[15:0], 1'b0);
+        OP_SPI_WRITE_LATE: spi_write(arg[22:16], arg[15:0], 1'b1);
+        OP_SPI_CHECK: begin
+          spi_read(arg[22:16], value);
+          if (value !== arg[15:0]) fail($sformatf("register %h reads %h, expected %h", arg[22:16], value, arg[15:0]));
+        end
+        OP_SPI_RANGE: begin
+          low = {16'h0, prog_mem[pc][31:16]};
+          high = {16'h0, prog_mem[pc][15:0]};
+          pc++;
+          spi_read(arg[22:16], value);
+          if ($isunknown(value) || value < low[15:0] || value > high[15:0]) begin
+            fail($sformatf("register %h reads %0d, expected %0d to %0d", arg[22:16], value, low, high));
+          end
+        end
+        OP_READ32_RANGE: begin
+          low = prog_mem[pc];
+          high = prog_mem[pc + 1];
+          pc += 2;
+          read32(arg[22:16], value32);
+          if ($isunknown(value32) || value32 < low || value32 > high) begin
+            fail($sformatf("register pair %h reads %0d, expected %0d to %0d", arg[22:16], value32, low, high));
+          end
+        end
+        OP_RESET: begin
+          rst_n = 1'b0;
+          #(real'(arg));
+          abandon_partial();
+          rst_n = 1'b1;
+          last_rst_rise = $realtime;
+          release_ref = $realtime;
+          epoch++;
+        end
+        OP_CAM_TRIGGER: begin
+          trigger_time = release_ref + 4.0 * core_period + 40.0;
+          trigger_armed = 1'b1;
+        end
+        OP_READY: begin
+          ready_held = 1'b0;
+          ready_param = int'(arg[15:8]);
+          ready_mode = int'(arg[3:0]);
+        end
+        OP_EPOCH: epoch++;
+        OP_ABANDON: abandon_partial();
+        OP_CHECK_PIN: begin
+          #500;
+          if (arg[0] == 1'b0 && status !== arg[8]) fail($sformatf("status pin is %b, expected %b", status, arg[8]));
+          if (arg[0] == 1'b1 && irq !== arg[8]) fail($sformatf("irq pin is %b, expected %b", irq, arg[8]));
+        end
+        OP_WAIT_CAM_DONE: wait (cam_done);
+        OP_WAIT_DESC_IDLE: begin
+          #(real'(arg));
+          while ($realtime - desc_active_time < real'(arg)) #100;
+        end
+        OP_FIGURE: begin
+          read32(REG_LINES_LO, low);
+          read32(REG_BUSY_LO, high);
+          if (low == 0 || $isunknown(low) || $isunknown(high)) fail($sformatf("LINES %0d and BUSY %0d give no figure", low, high));
+          else $display("FIGURE line_cycles %0d", high / low);
+        end
+        OP_IGNORE: begin
+          if (ignore_count < MAX_IGNORE) begin
+            ignore_epoch[ignore_count] = int'(arg[23:16]);
+            ignore_low[ignore_count] = int'(prog_mem[pc][31:16]);
+            ignore_high[ignore_count] = int'(prog_mem[pc][15:0]);
+            ignore_count++;
+          end
+          pc++;
+        end
+        OP_DROP_CHECK: begin
+          spi_read(REG_DESC_DROP, value);
+          drop_check = 1'b1;
+          drop_value = int'(value);
+        end
+        OP_SPI_BITS: begin
+          low = {16'h0, prog_mem[pc][31:16]};
+          high = {16'h0, prog_mem[pc][15:0]};
+          pc++;
+          spi_read(arg[22:16], value);
+          if ($isunknown(value) || (value & low[15:0]) != low[15:0] || (value & ~high[15:0]) != 16'h0) begin
+            fail($sformatf("register %h reads %h, expected bits %h set and none outside %h", arg[22:16], value, low[15:0], high[15:0]));
+          end
+        end
+        OP_SPI_PARTIAL: begin
+          spi_frame(prog_mem[pc], int'(arg), 1'b0, value);
+          pc++;
+        end
+        OP_WAIT_HELD: wait (ready_held);
+        OP_SHADOW_CHECK: begin
+          low = {last_read[arg[22:16] + 7'd1] + 16'd1, 16'h0000};
+          read32(arg[22:16], value32);
+          if ($isunknown(value32) || value32 < low) begin
+            fail($sformatf("register pair %h reads %0d after a high half of %0d, so that half was not the shadow of the earlier low read",
+                           arg[22:16], value32, last_read[arg[22:16] + 7'd1]));
+          end
+        end
+        OP_END: break;
+        default: begin
+          fail($sformatf("program out of step at word %0d", pc - 1));
+          break;
+        end
+      endcase
+    end
+
+    compare_descriptors();
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
