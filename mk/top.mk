@@ -1,0 +1,60 @@
+TOP := build/ludwigite
+TOP_LANE := build/lw_lane
+TOP_ENV = OUT=$(TOP) NETLIST=$(TOP)/1_synth.v LANE_VIEWS=$(TOP_LANE) THREADS=$(THREADS)
+
+.PHONY: top-floorplan top-pdn top-place top-pads FORCE
+
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-pads: doc/pads.rst
+
+FORCE:
+
+# The stamp holds the hash of a stage's inputs and changes only with their
+# content, so touching an input reruns nothing.
+define top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_stage
+	@mkdir -p $(TOP)/logs
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	if $(2) > $(TOP)/logs/$(1).log 2>&1; then \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 40 $(TOP)/logs/$(1).log; echo "$(1): failed"; exit 1; \
+	fi
+endef
+
+# floorplan
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_LANE)/lw_lane.lef FORCE
+	$(call top_stamp,flow/top/floorplan.tcl $(TOP)/1_synth.v views/lw_monitor.lef $(TOP_LANE)/lw_lane.lef)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call top_stage,2_floorplan,env $(TOP_ENV) openroad -no_init -exit flow/top/floorplan.tcl)
+
+# power grid
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb FORCE
+	$(call top_stamp,flow/top/pdn.tcl $(TOP)/2_floorplan.odb)
+
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
+	$(call top_stage,3_pdn,env $(TOP_ENV) openroad -no_init -exit flow/top/pdn.tcl)
+
+# placement
+$(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib FORCE
+	$(call top_stamp,flow/top/place.tcl constraints/ludwigite_func.sdc $(TOP)/3_pdn.odb \
+		views/lw_monitor_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib)
+
+$(TOP)/4_place.odb: $(TOP)/stamps/place
+	$(call top_stage,4_place,env $(TOP_ENV) openroad -no_init -exit flow/top/place.tcl)
+
+# pad list
+$(TOP)/stamps/pads: $(TOP)/2_floorplan.odb FORCE
+	$(call top_stamp,scripts/pad_list.py $(TOP)/2_floorplan.odb)
+
+doc/pads.rst: $(TOP)/stamps/pads
+	$(call top_stage,pad_list,openroad -python -exit scripts/pad_list.py $(TOP)/2_floorplan.odb $@)
