@@ -54,6 +54,8 @@ Descriptor port
 ~~~~~~~~~~~~~~~
 
 ``desc_data`` and ``desc_valid`` change after the rising edge of ``desc_clk``.
+``desc_clk`` is high for half a core clock period in every two, a duty cycle of 25%,
+because it is made by a clock gate.
 A byte is transferred at a rising edge of ``desc_clk`` at which ``desc_valid``
 and ``desc_ready`` are both 1. A descriptor is 10 bytes, sent in consecutive
 transfers, and ``desc_ready`` may fall at any byte, which holds the current byte
@@ -135,12 +137,14 @@ Address  Name         Access  Reset    Function
 0x0B     LABEL_OVF    R/C     0        runs that took label 0
 0x0C     DESC_DROP    R/C     0        descriptors dropped at a full queue
 0x0D     CURVE_DROP   R/C     0        points and edge events dropped
-0x0E     OBJECTS      R/C     0        OBJECT descriptors queued
-0x0F     SPLITS       R/C     0        NECK and JOIN descriptors queued
+0x0E     OBJECTS      R/C     0        OBJECT descriptors offered to the queue
+0x0F     SPLITS       R/C     0        NECK and JOIN descriptors offered to the queue
 =======  ===========  ======  =======  =================================================
 
-``enable`` 0 drops every line at the camera port without counting it. The reset
-bits hold their domain in reset while they are 1.
+``enable`` 0 drops every line at the camera port without counting it, and such
+lines still advance the line number. The reset bits hold their domain in reset
+while they are 1. OBJECTS and SPLITS include descriptors that were then dropped
+at a full queue, so the delivered count is OBJECTS plus SPLITS less DESC_DROP.
 
 Resets
 ------
