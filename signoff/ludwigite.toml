@@ -45,6 +45,16 @@ lef = "views/lw_monitor.lef"
 lib = { slow = "views/lw_monitor_slow_1p08V_125C.lib", typical = "views/lw_monitor_typ_1p20V_25C.lib", fast = "views/lw_monitor_fast_1p32V_m40C.lib" }
 model = ["tb/lw_monitor_model.sv"]
 
+[[timing.port]]
+name = ["cam_valid", "cam_line_start", "desc_ready", "spi_cs_n", "spi_mosi", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["desc_valid", "spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[timing.analog_port]]
 name = ["mon_en", "mon_out"]
 reason = "the process monitor's enable and output go straight between their pads and the monitor, with no clock"

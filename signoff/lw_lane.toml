@@ -44,3 +44,31 @@ reason = "the lane's scan chain is stitched after placement; scan_out is tied lo
 
 [power]
 workload = "test=workload"
+
+[[timing.port]]
+name = ["req_ready", "evt_ready"]
+modes = ["func"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["mask_room", "mask_overfull", "row_done", "row_held", "row_cand_done", "row_overflow", "evt_*", "lbl_*", "cfg_*", "scan_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["mask_*", "row_*", "rsp_*", "req_*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 50

@@ -1,0 +1,52 @@
+set out build/lw_lane
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# design and timing
+# Each corner is written from its own session, because a session with several
+# corners loaded gives every view the slow clock-to-output.
+read_db $out/$::env(SOURCE_DB)
+set sram_corner [string map {m40C m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+read_sdc constraints/lw_lane_func.sdc
+
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+
+# provisional clock tree
+# A placed database has one clock net for a thousand sinks, which would give
+# the views over 10 ns of clock latency, so a tree is built in this session for
+# the views alone and is not written back.
+if {[llength [get_cells -quiet clkbuf_*]] == 0} {
+    clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+        -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
+    set ::clock_tree_built 1
+    read_sdc constraints/lw_lane_func.sdc
+}
+estimate_parasitics -placement
+
+# views
+write_timing_model -library_name lw_lane_$corner -cell_name lw_lane $out/lw_lane_$corner.lib
+if {[string match slow_* $corner]} {
+    write_abstract_lef -bloat_occupied_layers $out/lw_lane.lef
+
+    # The obstructions are written again to cover Metal1 to Metal5 over the
+    # whole outline and to leave TopMetal1 to the supply pins, where the top
+    # lands its TopVia2 cuts.
+    set die [[ord::get_db_block] getDieArea]
+    set outline "0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
+    set obstructions "  OBS\n"
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        append obstructions "    LAYER $layer ;\n     RECT  $outline ;\n"
+    }
+    append obstructions "  END\n"
+    set handle [open $out/lw_lane.lef]
+    set text [read $handle]
+    close $handle
+    regsub {  OBS\n.*?\n  END\n} $text $obstructions text
+    set handle [open $out/lw_lane.lef w]
+    puts -nonewline $handle $text
+    close $handle
+}

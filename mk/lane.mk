@@ -1,0 +1,102 @@
+LANE := build/lw_lane
+LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lw_lane.json"))["files"]))')
+LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE)/lw_lane_$(corner).lib)
+TOP := build/ludwigite
+TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract ci-lane top-synth
+.PHONY: check-floorplan check-floorplan-bad FORCE
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+lane-abstract: $(LANE)/lw_lane.lef $(LANE_LIBS)
+ci-lane: $(LANE)/3_3_place_gp.odb
+top-synth: $(TOP)/1_synth.v
+
+FORCE:
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage with its log and time, and shows the log's end when it fails
+define stage
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(1)): started"
+	@start=$$(date +%s); \
+	if $(2) > $(1).log 2>&1; then \
+		echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 40 $(1).log; echo "$(notdir $(1)): failed"; exit 1; \
+	fi
+endef
+
+# synthesis
+$(LANE)/stamps/synth: FORCE
+	$(call stamp,flow/synth.tcl designs/lw_lane.json $(LANE_RTL),$(LANE_RTL))
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	$(call stage,$(LANE)/logs/1_synth,env LEVEL=lw_lane RTL_FILES="$(LANE_RTL)" yosys -c flow/synth.tcl)
+
+# floorplan
+$(LANE)/stamps/floorplan: $(LANE)/1_synth.v FORCE
+	$(call stamp,flow/lane/floorplan.tcl $(LANE)/1_synth.v)
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call stage,$(LANE)/logs/2_floorplan,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/floorplan.tcl)
+
+# power grid
+$(LANE)/stamps/pdn: $(LANE)/2_floorplan.odb FORCE
+	$(call stamp,flow/lane/pdn.tcl $(LANE)/2_floorplan.odb)
+
+$(LANE)/3_pdn.odb: $(LANE)/stamps/pdn
+	$(call stage,$(LANE)/logs/3_pdn,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/pdn.tcl)
+
+# placement
+$(LANE)/stamps/place: $(LANE)/3_pdn.odb FORCE
+	$(call stamp,flow/lane/place.tcl flow/scan.tcl constraints/lw_lane_func.sdc $(LANE)/3_pdn.odb)
+
+$(LANE)/3_3_place_gp.odb: $(LANE)/stamps/place
+	$(call stage,$(LANE)/logs/3_3_place_gp,env THREADS=$(THREADS) PLACE_STOP=global openroad -no_init -exit flow/lane/place.tcl)
+
+$(LANE)/4_place.odb: $(LANE)/stamps/place | $(LANE)/3_3_place_gp.odb
+	$(call stage,$(LANE)/logs/4_place,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/place.tcl)
+
+# abstract views
+$(LANE)/stamps/abstract: $(LANE)/4_place.odb FORCE
+	$(call stamp,flow/lane/abstract.tcl constraints/lw_lane_func.sdc $(LANE)/4_place.odb)
+
+$(LANE)/lw_lane_%.lib: $(LANE)/stamps/abstract
+	$(call stage,$(LANE)/logs/5_abstract_$*,env THREADS=1 CORNER=$* SOURCE_DB=4_place.odb openroad -no_init -exit flow/lane/abstract.tcl)
+
+$(LANE)/lw_lane.lef: $(LANE)/lw_lane_slow_1p08V_125C.lib
+	@test -f $@
+
+# chip synthesis
+# The chip reads the lane as a black box from its slow view.
+$(TOP)/stamps/synth: $(LANE)/lw_lane_slow_1p08V_125C.lib FORCE
+	$(call stamp,flow/synth.tcl design.json $(TOP_RTL) views/lw_monitor_slow_1p08V_125C.lib $(LANE)/lw_lane_slow_1p08V_125C.lib,$(TOP_RTL))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call stage,$(TOP)/logs/1_synth,env LEVEL=ludwigite RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
+
+# floorplan targets
+check-floorplan: ci-lane top-floorplan check-floorplan-bad
+	openroad -python -exit scripts/check_floorplan.py --lane $(LANE)/3_3_place_gp.odb --top build/ludwigite/2_floorplan.odb
+
+check-floorplan-bad:
+	@mkdir -p build
+	@$(PYTHON) scripts/check_floorplan.py --facts tests/cases/floorplan_bad.json > build/check_floorplan_bad.log 2>&1; \
+	status=$$?; cat build/check_floorplan_bad.log; \
+	if [ $$status -eq 1 ] && grep -Eq '^check_floorplan: [1-9][0-9]* failures' build/check_floorplan_bad.log; then \
+		echo "check_floorplan caught the bad floorplan"; \
+	else \
+		echo "check_floorplan did not catch the bad floorplan"; exit 1; \
+	fi

@@ -1,0 +1,372 @@
+import argparse
+import json
+import sys
+import tomllib
+
+LANE_UTILIZATION = (50.0, 60.0)
+TOP_UTILIZATION = (45.0, 55.0)
+MACRO_CLEARANCE_UM = 5.0
+LANE_PORT_BITS = 396
+KEEPOUT_UM = 350.0
+KEEPOUT_TOLERANCE_UM = 2.5
+SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
+FLOP_MASTERS = SCAN_MASTERS + ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2")
+LANE_PIN_SIDES = {
+    "req_": {"east", "south"},
+    "rsp_": {"east", "south"},
+    "evt_": {"east", "south"},
+    "lbl_": {"east", "south"},
+    "row_": {"east", "south"},
+    "mask_": {"west"},
+    "cfg_": {"west"},
+}
+BANK_ORIENT = {"north": "R0", "south": "MX", "east": "R270", "west": "R90"}
+LANE_ORIENT = {"north-west": "R0", "north-east": "MY", "south-west": "MX", "south-east": "R180"}
+PAD_SIDES = {
+    "west": ("cam_",),
+    "east": ("desc_",),
+    "north": ("clk_core", "rst_n", "scan_en", "test_mode", "spi_", "status", "irq"),
+    "south": ("mon_",),
+}
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, rect):
+    return [microns(block, rect.xMin()), microns(block, rect.yMin()),
+            microns(block, rect.xMax()), microns(block, rect.yMax())]
+
+
+def side_of(rect, outline):
+    distances = {
+        "west": rect[0] - outline[0],
+        "south": rect[1] - outline[1],
+        "east": outline[2] - rect[2],
+        "north": outline[3] - rect[3],
+    }
+    return min(distances, key=distances.get)
+
+
+def quadrant(rect, outline):
+    x = (rect[0] + rect[2]) / 2
+    y = (rect[1] + rect[3]) / 2
+    vertical = "north" if y > (outline[1] + outline[3]) / 2 else "south"
+    horizontal = "east" if x > (outline[0] + outline[2]) / 2 else "west"
+    return f"{vertical}-{horizontal}"
+
+
+def gap(a, b):
+    dx = max(0.0, max(a[0], b[0]) - min(a[2], b[2]))
+    dy = max(0.0, max(a[1], b[1]) - min(a[3], b[3]))
+    return max(dx, dy)
+
+
+def pins_facing(block, inst, prefixes=None):
+    boxes = []
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        if prefixes and not mterm.getName().startswith(prefixes):
+            continue
+        boxes.append(box(block, iterm.getBBox()))
+    outline = box(block, inst.getBBox())
+    if not boxes:
+        return None
+    pins = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+    return side_of(pins, outline)
+
+
+def cell_area(block, skip=()):
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() in skip or not master.getType().startswith(("CORE", "BLOCK")):
+            continue
+        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return area
+
+
+def core_area(block):
+    core = box(block, block.getCoreArea())
+    return (core[2] - core[0]) * (core[3] - core[1])
+
+
+def utilization(block):
+    return 100.0 * cell_area(block) / core_area(block)
+
+
+def next_scan_input(net):
+    queue = [net]
+    visited = set()
+    while queue:
+        current = queue.pop(0)
+        if current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD":
+                return inst
+            if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and iterm.isInputSignal():
+                output = inst.getFirstOutput()
+                if output is not None and output.getNet() is not None:
+                    queue.append(output.getNet())
+    return None
+
+
+def reaches(net, target):
+    queue = [net]
+    visited = set()
+    while queue:
+        current = queue.pop(0)
+        if current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        if current.getName() == target.getName():
+            return True
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and iterm.isInputSignal():
+                output = inst.getFirstOutput()
+                if output is not None and output.getNet() is not None:
+                    queue.append(output.getNet())
+    return False
+
+
+def scan_chain(block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in FLOP_MASTERS]
+    scan_out = block.findBTerm("scan_out").getNet()
+    chain = []
+    seen = set()
+    net = block.findBTerm("scan_in").getNet()
+    inst = next_scan_input(net)
+    while inst is not None and inst.getName() not in seen:
+        seen.add(inst.getName())
+        chain.append(inst.getName())
+        net = inst.findITerm("Q").getNet()
+        inst = next_scan_input(net) if net is not None else None
+    return {
+        "flops": len(flops),
+        "scan_flops": sum(inst.getMaster().getName() in SCAN_MASTERS for inst in flops),
+        "length": len(chain),
+        "reaches_scan_out": net is not None and scan_out is not None and reaches(net, scan_out),
+        "last": chain[-1] if chain else "",
+    }
+
+
+def supply_layers(master):
+    layers = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            for mpin in mterm.getMPins():
+                for shape in mpin.getGeometry():
+                    layers.add(shape.getTechLayer().getName())
+    return sorted(layers)
+
+
+def lane_facts(database):
+    block = database.getChip().getBlock()
+    die = box(block, block.getDieArea())
+    pins = {}
+    supply = set()
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply.add(shape.getTechLayer().getName())
+                else:
+                    pins[bterm.getName()] = [side_of(box(block, shape), die), shape.getTechLayer().getName()]
+    macros = []
+    cells = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            macros.append(inst)
+        else:
+            cells.append(box(block, inst.getBBox()))
+    facts = {"die": die, "utilization_pct": utilization(block), "cell_area_um2": cell_area(block), "pins": pins,
+             "supply_layers": sorted(supply), "macros": [], "scan": scan_chain(block)}
+    for inst in macros:
+        outline = box(block, inst.getBBox())
+        facts["macros"].append({
+            "name": inst.getName(),
+            "orient": inst.getOrient(),
+            "quadrant": quadrant(outline, die),
+            "pins_face": pins_facing(block, inst),
+            "clearance_um": min((gap(outline, cell) for cell in cells), default=1e9),
+        })
+    return facts
+
+
+def top_facts(database):
+    block = database.getChip().getBlock()
+    die = box(block, block.getDieArea())
+    core = box(block, block.getCoreArea())
+    facts = {"core": core, "utilization_pct": utilization(block), "core_area_um2": core_area(block),
+             "area_without_lanes_um2": cell_area(block, skip=("lw_lane",)), "banks": [], "lanes": [], "pads": {},
+             "blockages": [], "obstructions": [], "monitor": None, "lane_supply_layers": []}
+    for inst in block.getInsts():
+        name = inst.getName()
+        master = inst.getMaster()
+        outline = box(block, inst.getBBox())
+        if master.getName().startswith("RM_IHPSG13_1P_512x64"):
+            centre = [(core[0] + core[2]) / 2, (core[1] + core[3]) / 2]
+            if outline[2] - outline[0] > outline[3] - outline[1]:
+                side = "north" if outline[1] > centre[1] else "south"
+            else:
+                side = "east" if outline[0] > centre[0] else "west"
+            facts["banks"].append({"name": name, "orient": inst.getOrient(), "side": side,
+                                   "pins_face": pins_facing(block, inst)})
+        elif master.getName() == "lw_lane":
+            facts["lanes"].append({"name": name, "orient": inst.getOrient(), "quadrant": quadrant(outline, core)})
+            facts["lane_supply_layers"] = supply_layers(master)
+        elif master.getName() == "lw_monitor":
+            facts["monitor"] = outline
+        elif name.startswith("pad_"):
+            facts["pads"][name[4:]] = side_of(outline, die)
+    for blockage in block.getBlockages():
+        if not blockage.isSoft():
+            facts["blockages"].append(box(block, blockage.getBBox()))
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        facts["obstructions"].append([shape.getTechLayer().getName()] + box(block, shape))
+    return facts
+
+
+def check_lane(facts, limits):
+    failures = []
+    low, high = LANE_UTILIZATION
+    if not low <= facts["utilization_pct"] <= high:
+        failures.append(f"lane utilization {facts['utilization_pct']:.1f}% is outside {low:.0f} to {high:.0f}%")
+
+    if len(facts["pins"]) != LANE_PORT_BITS:
+        failures.append(f"lane has {len(facts['pins'])} signal pins, not {LANE_PORT_BITS}")
+    for port, (side, layer) in sorted(facts["pins"].items()):
+        for prefix, sides in LANE_PIN_SIDES.items():
+            if port.startswith(prefix) and side not in sides:
+                failures.append(f"lane pin {port} is on the {side} edge")
+        if side == "north":
+            failures.append(f"lane pin {port} is on the line buffer's edge")
+        if METAL_ORDER.index(layer) > METAL_ORDER.index(limits["routing"]["top_layer"]):
+            failures.append(f"lane pin {port} is on {layer}")
+    if facts["supply_layers"] != [limits["routing"]["top_supply_layer"]]:
+        failures.append(f"lane supply pins are on {', '.join(facts['supply_layers']) or 'no layer'}")
+
+    if len(facts["macros"]) != 1:
+        failures.append(f"lane has {len(facts['macros'])} macros in place of its line buffer")
+    for macro in facts["macros"]:
+        if macro["orient"] != "R0" or macro["quadrant"] != "north-west" or macro["pins_face"] != "south":
+            failures.append(f"line buffer {macro['name']} is {macro['orient']} in the {macro['quadrant']} "
+                            f"with pins facing {macro['pins_face']}")
+        if macro["clearance_um"] < MACRO_CLEARANCE_UM:
+            failures.append(f"a cell is {macro['clearance_um']:.2f} um from the line buffer")
+
+    scan = facts["scan"]
+    if scan["scan_flops"] != scan["flops"]:
+        failures.append(f"{scan['flops'] - scan['scan_flops']} flip-flops are not scan flip-flops")
+    if scan["length"] != scan["flops"] or not scan["reaches_scan_out"]:
+        failures.append(f"the scan chain holds {scan['length']} of {scan['flops']} flip-flops"
+                        + ("" if scan["reaches_scan_out"] else " and does not reach scan_out"))
+    if "sync" in scan["last"] and "/meta" in scan["last"]:
+        failures.append(f"the scan chain ends on the synchronizer stage {scan['last']}")
+    return failures
+
+
+def check_top(facts, lane_limits, lane_area):
+    failures = []
+    # the specification counts standard cells and macros flat, so each lane
+    # adds its own cells and line buffer rather than its outline
+    if lane_area is None:
+        failures.append("top utilization needs the placed lane database")
+    else:
+        area = facts["area_without_lanes_um2"] + len(facts["lanes"]) * lane_area
+        flat = 100.0 * area / facts["core_area_um2"]
+        print(f"top utilization {flat:.1f}% flat, {facts['utilization_pct']:.1f}% with lane outlines")
+        low, high = TOP_UTILIZATION
+        if not low <= flat <= high:
+            failures.append(f"top utilization {flat:.1f}% is outside {low:.0f} to {high:.0f}%")
+
+    if len(facts["banks"]) != 8:
+        failures.append(f"top has {len(facts['banks'])} bank macros")
+    for bank in facts["banks"]:
+        expected = BANK_ORIENT[bank["side"]]
+        if bank["orient"] != expected:
+            failures.append(f"bank macro {bank['name']} on the {bank['side']} edge is {bank['orient']}, not {expected}")
+        opposite = {"north": "south", "south": "north", "east": "west", "west": "east"}[bank["side"]]
+        if bank["pins_face"] != opposite:
+            failures.append(f"bank macro {bank['name']} has its pins facing {bank['pins_face']}")
+
+    if sorted(lane["quadrant"] for lane in facts["lanes"]) != sorted(LANE_ORIENT):
+        failures.append("the lanes do not fill the four corners of the core")
+    for lane in facts["lanes"]:
+        expected = LANE_ORIENT[lane["quadrant"]]
+        if lane["orient"] != expected:
+            failures.append(f"lane {lane['name']} in the {lane['quadrant']} is {lane['orient']}, not {expected}")
+    if facts["lane_supply_layers"] != [lane_limits["routing"]["top_supply_layer"]]:
+        failures.append(f"the lane view's supply pins are on {', '.join(facts['lane_supply_layers']) or 'no layer'}")
+
+    for port, side in sorted(facts["pads"].items()):
+        for expected, prefixes in PAD_SIDES.items():
+            if port.startswith(prefixes) and side != expected:
+                failures.append(f"pad_{port} is on the {side} side")
+
+    core = facts["core"]
+    keepout = [core[0], core[1], core[0] + KEEPOUT_UM, core[1] + KEEPOUT_UM]
+    slack = KEEPOUT_TOLERANCE_UM
+    if not any(b[0] <= keepout[0] + slack and b[1] <= keepout[1] + slack
+               and b[2] >= keepout[2] - slack and b[3] >= keepout[3] - slack for b in facts["blockages"]):
+        failures.append("no hard placement blockage covers the monitor keep-out")
+    for layer in METAL_ORDER[:5]:
+        if not any(o[0] == layer and o[1] <= keepout[0] + slack and o[2] <= keepout[1] + slack
+                   and o[3] >= keepout[2] - slack and o[4] >= keepout[3] - slack for o in facts["obstructions"]):
+            failures.append(f"no {layer} routing blockage covers the monitor keep-out")
+    monitor = facts["monitor"]
+    if monitor is None or gap(monitor, keepout) > 0 or monitor[2] > keepout[2] + slack or monitor[3] > keepout[3] + slack:
+        failures.append("the monitor is not inside its keep-out")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lane", help="placed lane database")
+    parser.add_argument("--top", help="top floorplan database")
+    parser.add_argument("--facts", help="facts written by --dump, in place of the databases")
+    parser.add_argument("--dump", help="write the facts read from the databases to this file")
+    arguments = parser.parse_args()
+
+    with open("signoff/lw_lane.limits.toml", "rb") as handle:
+        lane_limits = tomllib.load(handle)
+    if arguments.facts:
+        with open(arguments.facts) as handle:
+            facts = json.load(handle)
+    else:
+        import odb
+        facts = {}
+        for level, path, reader in (("lane", arguments.lane, lane_facts), ("top", arguments.top, top_facts)):
+            if path:
+                database = odb.dbDatabase.create()
+                odb.read_db(database, path)
+                facts[level] = reader(database)
+    if not facts:
+        parser.error("give --lane, --top or --facts")
+    if arguments.dump:
+        with open(arguments.dump, "w") as handle:
+            json.dump(facts, handle, indent=1, sort_keys=True)
+
+    failures = []
+    if "lane" in facts:
+        failures += check_lane(facts["lane"], lane_limits)
+    if "top" in facts:
+        lane_area = facts["lane"].get("cell_area_um2") if "lane" in facts else None
+        failures += check_top(facts["top"], lane_limits, lane_area)
+    for failure in failures:
+        print(f"fail: {failure}")
+    print(f"check_floorplan: {len(failures)} failures in {', '.join(sorted(facts))}")
+    sys.exit(1 if failures else 0)
+
+
+main()
