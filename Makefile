@@ -15,3 +15,13 @@ signoff:
 
 clean:
 	rm -rf build/lw_lane build/ludwigite build/signoff
+
+# layout pictures
+.PHONY: pictures
+pictures: build/lw_lane/4_place.png build/ludwigite/4_place.png
+
+build/lw_lane/4_place.png: build/lw_lane/4_place.odb scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DB=$< IMG=$@ RESOLUTION=0.5 openroad -no_init -exit scripts/layout_image.tcl > $@.log 2>&1
+
+build/ludwigite/4_place.png: build/ludwigite/4_place.odb scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DB=$< IMG=$@ RESOLUTION=2.5 openroad -no_init -exit scripts/layout_image.tcl > $@.log 2>&1

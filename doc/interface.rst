@@ -67,7 +67,9 @@ SPI port
 ~~~~~~~~
 
 The SPI port is a slave in mode 0: ``spi_mosi`` is sampled at the rising edge of
-``spi_sclk`` and ``spi_miso`` changes after the falling edge. A frame is 32 bits
+``spi_sclk``. ``spi_miso`` changes after the rising edge at which the master
+samples the bit before, so it is valid for a whole period before the edge that
+samples it. A frame is 32 bits
 while ``spi_cs_n`` is low, most significant bit first.
 
 =======  =========================================================

@@ -16,6 +16,7 @@ module lw_spi (
   // frame state
   logic        frame_rst_n;
   logic [5:0]  bit_count;
+  logic [5:0]  next_count;
   logic [7:0]  header;
   logic [14:0] data_shift;
   logic        read_frame;
@@ -77,14 +78,17 @@ module lw_spi (
     end
   end
 
-  // read data out on falling edges, bit 15 first
-  assign read_frame = header[7] && bit_count >= 6'd16 && bit_count < 6'd32;
+  // read data out, bit 15 first
+  // each bit is launched at the rising edge that samples the bit before it,
+  // which leaves the master a whole period against the 45 ns output budget
+  assign next_count = bit_count + 6'd1;
+  assign read_frame = header[7] && next_count >= 6'd16 && next_count < 6'd32;
 
-  always_ff @(negedge spi_sclk or negedge frame_rst_n) begin
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       spi_miso <= 1'b0;
     end else begin
-      spi_miso <= read_frame && read_data[~bit_count[3:0]];
+      spi_miso <= read_frame && read_data[~next_count[3:0]];
     end
   end
 
