@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, in ns. Hold
+before the clock tree is with ideal clocks. Area is standard-cell area in
+um2. Records are in this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - trial-1
+     - 3d7bdef
+     - lw_lane
+     - placement, scan stitched
+     - +0.049
+     - 0
+     - -0.418
+     - not routed
+     - not run
+     - 111,988
+   * - trial-1
+     - 3d7bdef
+     - ludwigite
+     - placement, top scan not inserted
+     - -0.175
+     - -0.175
+     - -0.492
+     - not routed
+     - not run
+     - 679,206

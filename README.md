@@ -1,0 +1,77 @@
+# Ludwigite-OSU
+
+Ludwigite-OSU is a touching-object separation processor for line-scan bulk
+sorters. It takes the binary foreground mask of each 3,072-pixel camera line,
+labels the connected objects in a single pass with four lanes of 768 columns,
+and sends a descriptor for each finished object, with the split lines that cut
+touching grains and nuts apart at their necks, to the ejector controller. It
+is built in IHP SG13G2 with a 115 MHz core, twelve SRAM macros, a 60-pad ring
+and four hardened lane partitions.
+
+<img src="doc/images/ludwigite_place.png" width="320" alt="placed chip">
+
+The design is **not signed off**. The RTL, bench and both levels have reached
+placement; clock trees, routing, GDS and the full sign-off are still to come.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 8.70 ns, slow corner with 5% OCV | lane placed WNS +0.049 ns; chip placed WNS -0.175 ns (spi_miso, fixed in the RTL since) | trial-1, 3d7bdef |
+| Line time | at most 864 cycles a line on sorter images | 215 cycles (bench workload) | signoff bench, ea10f23 |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every requester and bank (RTL) | make latency, 7827242 |
+| Utilization | 50% | 51.0% counted flat, 63.3% with lane outlines | trial-1, 3d7bdef |
+| Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
+| Setup, hold at slow and fast, extracted | no negative slack | not run | |
+| Static IR drop | 3% per rail (1% lane, 2% top) | not run | |
+| DRC, LVS, seal ring, fill | clean | not run | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, ``lw_pkg.sv`` for shared constants |
+| tb/ | chip testbench, bank-latency bench, monitor model |
+| model/ | Python reference model and Murphi models of the label protocol |
+| tests/ | case generator (``gen_cases.py``) and the cases it writes |
+| constraints/ | SDC for each level and mode |
+| flow/ | Yosys synthesis, scan, and OpenROAD stage scripts for the lane and the chip |
+| views/ | hand-written views of the process monitor |
+| signoff/ | sign-off configurations, locked limits and the pending list |
+| doc/ | specification, interface, design review, pad list |
+| runs/ | run table and records |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off,
+together with Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, KLayout, Python 3, Debian's `rumur` for `make model`, and the IHP
+SG13G2 kit under `$PDK_ROOT`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: function checks, the lane flow to global placement, early checks and the floorplan check |
+| `make bench` | every bench run under Verilator |
+| `make latency` | the bank-latency simulation |
+| `make model` | the Murphi models (outside CI) |
+| `make lane-place lane-abstract` | the lane through placement and its views |
+| `make top-synth top-place` | the chip through placement |
+| `make pictures` | layout pictures of both levels |
+| `make signoff` | every level from a clean checkout through sign-off |
+
+`build/` is created by the flow. Results of a long run can be kept elsewhere
+by making `build` a link before the first run.
+
+## Open items
+
+Open items stand in `signoff/pending` with their figures. The main ones:
+
+- The chip is twice the planned cell count. `LANES` is 4, and three lanes are
+  not implemented yet.
+- The lane takes about 12 cycles for a run that continues an object, against
+  the 6 of the plan. The sorter workload still takes 215 cycles a line.
+- Mutants: 23 of 30 caught over all modules at the chip (at least 26 needed).
+- Clock trees, routing, GDS, the full sign-off and the own scripts of the
+  sign-off set have not been run.
