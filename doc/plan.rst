@@ -554,3 +554,71 @@ are horizontal, and vertical TopMetal1 straps reach them through Via4 and
 TopVia1 stacks. The lane has Metal5 straps and TopMetal1 supply pins, and the
 top joins them from TopMetal2. The 3% static drop per rail is shared as 1%
 inside the lane and 2% at the top.
+
+Protocol models
+---------------
+
+The label protocol and the bank pipeline are model-checked in Murphi with
+rumur by ``make model``, which runs outside CI and fails unless both models end
+with no error.
+
+``model/label_protocol.m`` has two lanes and two banks with four labels (label
+0 and three real labels), a union queue of one request and label queues of one
+label. The image is abstract: in each phase a lane starts new runs or runs that
+touch a contiguous range of its previous runs, and the seam joins are chosen
+freely. Finds are messages to the banks with one read outstanding a lane, a
+full union queue raises ``row_hold`` and leads to a flush, and the settle
+performs seam joins, unions, compression, retirement and the deferred free. A
+ground-truth object identity travels with every run record, and a run that
+takes label 0 taints its object. A message that a state does not expect (a read
+of a free or retired record, an init of a label in use, an accumulate into a
+record that is not a live root, an unexpected response) is an error. The model
+checks that no label that is free or queued is named anywhere, that every
+named label leads to a live root, that the forest has no cycle, that pixel
+counts are conserved, that separated objects never share a root, that a
+continuing untainted object is never retired and a finished one always is, and
+that no state is stuck and a settle can always be reached. It took 4.56
+million states and 229 s on two threads.
+
+``model/bank_pipeline.m`` models one bank cycle by cycle with two requesters,
+two addresses and up to three accumulates an address. It checks that every
+request is taken once and in order, that a read returns every accumulate
+accepted before it, that the stored count equals the accumulates issued once
+the bank is idle, and that no macro read falls in the cycle of a write. It took
+47,008 states and 1 s.
+
+The models leave out edge history, bounding boxes, points and the curvature
+unit, count pixels modulo 2, give lane 1 one run a phase, omit the seam join of
+``CR`` with ``PL``, apply inits and accumulates as they are sent, refill label
+queues at once, and make the settle atomic. Because lane 1 has one run a phase,
+a lane is never held with a root already found, so the rule that a held lane
+finds its roots again is not exercised. A model with that rule removed found
+no error in 240 s, which is undecided rather than a pass.
+
+The models settled these points, which this specification states above: a lane
+that has reported ``row_done`` counts as held for a flush; a lane holds at a run
+boundary, between the reads of a find or at a refused union, never with a read
+outstanding; a label that leaves use in a mid-phase flush is freed at the end of
+the settle after the following one; a seam step that finds the union queue full
+performs the queued unions first; and no request is granted at the edge that
+loads an accumulate into the read register.
+
+Each rule was removed once to see the model fail, and each counterexample is a
+bench case.
+
+=======================================  ==================================  ===========
+Rule removed                             Counterexample                      Bench run
+=======================================  ==================================  ===========
+tag check at retirement (DR-1)           an object continued only across a   shapes
+                                         seam is retired
+free at the following settle             a seam child is refilled while a    shapes
+                                         run record names it
+find follows the whole chain (DR-16)     a flush leaves 3 to 2 to 1, and a   dense
+                                         find stops at 2
+a lane with ``row_done`` counts as held  the flush waits for a finished      dense
+(DR-3)                                   lane and the chip stops
+forwarding in the bank                   a read right after an accumulate    workload
+                                         misses it
+no grant in the write cycle              a read meets the write at the       workload
+                                         macro
+=======================================  ==================================  ===========
