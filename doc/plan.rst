@@ -603,8 +603,9 @@ the settle after the following one; a seam step that finds the union queue full
 performs the queued unions first; and no request is granted at the edge that
 loads an accumulate into the read register.
 
-Each rule was removed once to see the model fail, and each counterexample is a
-bench case.
+Each rule was removed once to see the model fail. Each counterexample is to
+become a directed case in the bench run named beside it, and until then is
+listed as open.
 
 =======================================  ==================================  ===========
 Rule removed                             Counterexample                      Bench run
