@@ -72,8 +72,10 @@ curvature unit are idle, the seam-and-retire engine settles the row in this
 order.
 
 #. Seam joins. For each of the three seams the engine compares the edge reports
-   of the two lanes (see `Seam reports`_), queues the unions that they call for
-   and sends the concave points found across the seam to the curvature unit.
+   of the two lanes (see `Seam reports`_), sends the concave points found across
+   the seam to the curvature unit, and performs the seam unions directly, so
+   that they never wait for room in the union queue. Lane 0's left reports and
+   lane 3's right reports are ignored.
 #. Unions. Every queued union is performed (see `Unions`_), and each one is
    sent to the curvature unit as a rename ``(child, survivor)``.
 #. Compression. Each label that became a child in this batch gets its final
@@ -554,6 +556,50 @@ are horizontal, and vertical TopMetal1 straps reach them through Via4 and
 TopVia1 stacks. The lane has Metal5 straps and TopMetal1 supply pins, and the
 top joins them from TopMetal2. The 3% static drop per rail is shared as 1%
 inside the lane and 2% at the top.
+
+Further rules
+-------------
+
+These rules were settled while the units were built. Each is visible at a port
+or needed to predict an output.
+
+=========================  ===============================================================
+Unit                       Rule
+=========================  ===============================================================
+lw_seam                    The point of a seam report is sent with the root of the
+                           report's label, found at the settle.
+lw_seam                    A child entry is written with its parent, the child state and
+                           its pending link. A retired root keeps its parent and gets the
+                           retired state and its pending link. Their other fields are 0.
+lw_seam                    Label refill runs in every settle step except recycling, ahead
+                           of the engine's own requests. The counter needs no read, and
+                           each free-list label costs one read.
+lw_seam                    Compression shortens only the chains of its own batch.
+lw_lane                    A run that touches more than three distinct roots may send the
+                           same union twice. The engine finds equal roots the second time
+                           and does nothing.
+lw_lane                    Every lane sends all four seam reports and a CAND for every
+                           unmarked previous run, label 0 included. The engine skips label 0.
+lw_curve                   Each lane's points pass a 2-entry queue. A dropped point or
+                           event counts once in CURVE_DROP. A bottom point with no partner
+                           is discarded without counting.
+lw_curve                   A pair found while ``join_enable`` is 0 still frees its entry.
+                           Steps coded none count as neither inward nor outward in the
+                           neck rule.
+lw_curve                   A stored point keeps its line modulo 512, so a JOIN line spans
+                           at most 511 lines.
+lw_cam_in                  A camera reset sets the gap flag, so an empty phase follows.
+                           Lines that arrive while the camera domain is in reset are not
+                           seen by the core and get no line number.
+lw_cam_in                  A line of 1 to 3 bytes still gets a line number and counts as
+                           dropped. The kept-line queue to the engine holds 5 lines.
+lw_fmt                     The descriptor queue holds 8 descriptors and the east port one
+                           more. An OBJECT and a split line in the same cycle are both
+                           taken while there is room.
+lw_regs                    An event in the cycle of a clearing write is kept. A write to
+                           either half of LINES or BUSY clears the whole counter and its
+                           shadow.
+=========================  ===============================================================
 
 Protocol models
 ---------------
