@@ -143,3 +143,20 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - The completed address and data are held in a register on ``spi_sclk``
        that ``spi_cs_n`` does not clear, until the core takes them.
      - bench ``spi``
+   * - DR-18
+     - After a dropped line the empty phase retires every open object in one
+       settle. Retirement takes about 8 cycles a candidate and the east port
+       about 20 cycles a descriptor, so more than 9 open objects overflow the
+       descriptor queue with ``desc_ready`` high, and descriptors are lost.
+     - medium
+     - None yet. The loss is counted in DESC_DROP. A deeper queue or pacing
+       retirement by the queue's room (without stalling labeling) is open.
+     - bench ``resets`` (its image keeps fewer than 9 objects open)
+   * - DR-19
+     - A run that spans a whole strip and touches no previous run inside it
+       joins previous runs in both neighbouring strips. The seam rules look at
+       one seam at a time, so the top point between those two previous runs is
+       not found, while the whole-line definition has it.
+     - low
+     - None yet. The case is listed as open.
+     - none
