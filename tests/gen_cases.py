@@ -709,6 +709,35 @@ def shapes_canvas():
         c.ellipse(1400, 10, 5, 9)
         c.rect(2000, 4, 2003, 40)
     segment(44, small, lw.Settings(200, True, True))
+
+    def fresh(c):
+        # a top and a bottom point of one object in one line, the top point
+        # landing in each entry of the point table in turn, and each entry
+        # paired by a later bottom point once the table is full
+        for k in range(lw.POINT_TABLE):
+            x = (k % lw.LANES) * lw.STRIP + 20 + 180 * (k // lw.LANES)
+            line = 6 + 2 * k
+            split = 8 + 2 * lw.POINT_TABLE + k // lw.LANES
+            c.rect(x, line - 5, x + 60, line - 5)
+            c.rect(x, line - 4, x + 4, line - 1)
+            c.rect(x + 14, line - 4, x + 18, line - 1)
+            c.rect(x + 40, line - 4, x + 60, line - 1)
+            c.rect(x, line, x + 18, split - 1)
+            c.rect(x + 36, line, x + 44, line)
+            c.rect(x + 56, line, x + 64, line)
+            c.rect(x, split, x + 6, split + 4)
+            c.rect(x + 12, split, x + 18, split + 4)
+    segment(16 + 2 * lw.POINT_TABLE, fresh)
+
+    def stale(c):
+        # seam reports after a strip line without runs
+        for seam in range(1, lw.LANES):
+            base = seam * lw.STRIP
+            c.rect(base, 0, base + 12, 0)
+            c.rect(base - 30, 2, base - 1, 2)
+            c.rect(base - 30, 6, base - 1, 6)
+            c.rect(base, 8, base + 12, 8)
+    segment(12, stale)
     return segments
 
 
@@ -872,6 +901,24 @@ def make_labels():
     b.blank(50)
     canvas = Canvas(40)
     sorter_image(canvas, b.rng, 0, 36, 25)
+    b.lines(canvas.runs())
+
+    # two more speck rows run the label counter out
+    b.specks(0, 4)
+    b.specks(2, 4)
+    b.blank(20)
+
+    # union chains of labels from the free list, with every label queue drained in the joining row
+    canvas = Canvas(16)
+    for k in range(lw.LANES):
+        base = k * lw.STRIP
+        for i in range(24):
+            column = base + 200 + 8 * i
+            top = i // 2 if k % 2 else 11 - i // 2
+            canvas.rect(column, top, column + 2, 12)
+        canvas.rect(base + 196, 13, base + 390, 13)
+        for i in range(lw.LABEL_QUEUE):
+            canvas.rect(base + 20 + 10 * i, 13, base + 20 + 10 * i, 13)
     b.lines(canvas.runs())
     tail(b)
     b.finish_program()
