@@ -46,8 +46,8 @@ $(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
 
 # placement
 $(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib FORCE
-	$(call top_stamp,flow/top/place.tcl constraints/ludwigite_func.sdc $(TOP)/3_pdn.odb \
-		views/lw_monitor_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib)
+	$(call top_stamp,flow/top/place.tcl flow/top/scan.tcl constraints/ludwigite_func.sdc $(TOP)/3_pdn.odb \
+		views/lw_monitor_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/4_place.odb)
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call top_stage,4_place,env $(TOP_ENV) openroad -no_init -exit flow/top/place.tcl)

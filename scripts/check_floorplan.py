@@ -1,5 +1,6 @@
 import argparse
 import json
+import re
 import sys
 import tomllib
 
@@ -29,6 +30,11 @@ PAD_SIDES = {
     "south": ("mon_",),
 }
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+CHAINS = 8
+LANE_CHAINS = 4
+CHAIN_BALANCE = 0.10
+FIRST_STAGE = re.compile(r"sync[^/]*/meta|_reset/stage\W*0\W")
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 def microns(block, value):
@@ -110,9 +116,9 @@ def next_scan_input(net):
         for iterm in current.getITerms():
             inst = iterm.getInst()
             pin = iterm.getMTerm().getName()
-            if pin == "SCD":
+            if pin == "SCD" or (pin == "scan_in" and inst.getMaster().isBlock()):
                 return inst
-            if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and iterm.isInputSignal():
+            if inst.getMaster().getName().startswith(BUFFERS) and iterm.isInputSignal():
                 output = inst.getFirstOutput()
                 if output is not None and output.getNet() is not None:
                     queue.append(output.getNet())
@@ -131,7 +137,7 @@ def reaches(net, target):
             return True
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and iterm.isInputSignal():
+            if inst.getMaster().getName().startswith(BUFFERS) and iterm.isInputSignal():
                 output = inst.getFirstOutput()
                 if output is not None and output.getNet() is not None:
                     queue.append(output.getNet())
@@ -157,6 +163,67 @@ def scan_chain(block):
         "reaches_scan_out": net is not None and scan_out is not None and reaches(net, scan_out),
         "last": chain[-1] if chain else "",
     }
+
+
+# nets that feed the desc_data selector, up to two gates behind the pad
+def selector_inputs(block, index):
+    nets = {}
+    frontier = [(block.findInst(f"pad_desc_data_{index}").findITerm("c2p").getNet(), 0)]
+    while frontier:
+        net, depth = frontier.pop()
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None:
+            continue
+        inst = driver.getInst()
+        master = inst.getMaster()
+        if master.isBlock() or master.getName() in FLOP_MASTERS:
+            continue
+        buffer = master.getName().startswith(BUFFERS)
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                nets[iterm.getNet().getName()] = iterm.getNet()
+                if buffer or depth == 0:
+                    frontier.append((iterm.getNet(), depth if buffer else depth + 1))
+    return list(nets.values())
+
+
+def top_chains(block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in FLOP_MASTERS]
+    chains = []
+    owners = {}
+    repeated = 0
+    for index in range(CHAINS):
+        net = block.findInst(f"pad_cam_data_{index}").findITerm("p2c").getNet()
+        names = []
+        lanes = []
+        last = ""
+        visited = set()
+        inst = next_scan_input(net) if net is not None else None
+        while inst is not None and inst.getName() not in visited:
+            visited.add(inst.getName())
+            last = inst.getName()
+            if inst.getMaster().isBlock():
+                lanes.append(inst.getName())
+                net = inst.findITerm("scan_out").getNet()
+            else:
+                names.append(inst.getName())
+                repeated += inst.getName() in owners
+                owners[inst.getName()] = index
+                net = inst.findITerm("Q").getNet()
+            inst = next_scan_input(net) if net is not None else None
+        chains.append({
+            "flops": len(names),
+            "lanes": lanes,
+            "last": last,
+            "reaches_desc_data": net is not None and any(reaches(net, end) for end in selector_inputs(block, index)),
+        })
+    scan = {
+        "flops": len(flops),
+        "scan_flops": sum(inst.getMaster().getName() in SCAN_MASTERS for inst in flops),
+        "on_chains": len(owners),
+        "repeated": repeated,
+    }
+    return chains, scan
 
 
 def supply_layers(master):
@@ -234,6 +301,7 @@ def top_facts(database):
     for obstruction in block.getObstructions():
         shape = obstruction.getBBox()
         facts["obstructions"].append([shape.getTechLayer().getName()] + box(block, shape))
+    facts["chains"], facts["scan"] = top_chains(block)
     return facts
 
 
@@ -273,6 +341,40 @@ def check_lane(facts, limits):
                         + ("" if scan["reaches_scan_out"] else " and does not reach scan_out"))
     if "sync" in scan["last"] and "/meta" in scan["last"]:
         failures.append(f"the scan chain ends on the synchronizer stage {scan['last']}")
+    return failures
+
+
+def check_chains(facts, lane_flops):
+    failures = []
+    scan = facts["scan"]
+    if scan["scan_flops"] != scan["flops"]:
+        failures.append(f"{scan['flops'] - scan['scan_flops']} top flip-flops are not scan flip-flops")
+    if scan["on_chains"] != scan["flops"] or scan["repeated"]:
+        failures.append(f"the scan chains hold {scan['on_chains']} of {scan['flops']} top flip-flops"
+                        + (f", {scan['repeated']} of them more than once" if scan["repeated"] else ""))
+
+    chains = facts["chains"]
+    if len(chains) != CHAINS:
+        failures.append(f"top has {len(chains)} scan chains, not {CHAINS}")
+    for index, chain in enumerate(chains):
+        lanes = [int(re.search(r"lane\D*(\d+)$", name).group(1)) for name in chain["lanes"]]
+        expected = [index] if index < LANE_CHAINS else []
+        if lanes != expected:
+            held = ", ".join(chain["lanes"]) or "no lane"
+            failures.append(f"scan chain {index} holds {held}" + (f", not lane {index}" if expected else ""))
+        if not chain["reaches_desc_data"]:
+            failures.append(f"scan chain {index} from cam_data[{index}] does not reach desc_data[{index}]")
+        if FIRST_STAGE.search(chain["last"]):
+            failures.append(f"scan chain {index} ends on the synchronizer stage {chain['last']}")
+
+    if lane_flops is None:
+        failures.append("scan chain balance needs the placed lane database")
+    elif chains:
+        lengths = [chain["flops"] + len(chain["lanes"]) * lane_flops for chain in chains]
+        print("scan chain lengths " + " ".join(str(length) for length in lengths))
+        if max(lengths) > (1 + CHAIN_BALANCE) * min(lengths):
+            failures.append(f"scan chains of {min(lengths)} to {max(lengths)} flip-flops differ by more than "
+                            f"{100 * CHAIN_BALANCE:.0f}%")
     return failures
 
 
@@ -333,7 +435,7 @@ def check_top(facts, lane_limits, lane_area):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", help="placed lane database")
-    parser.add_argument("--top", help="top floorplan database")
+    parser.add_argument("--top", help="top database, placed and with its scan chains")
     parser.add_argument("--facts", help="facts written by --dump, in place of the databases")
     parser.add_argument("--dump", help="write the facts read from the databases to this file")
     arguments = parser.parse_args()
@@ -362,7 +464,9 @@ def main():
         failures += check_lane(facts["lane"], lane_limits)
     if "top" in facts:
         lane_area = facts["lane"].get("cell_area_um2") if "lane" in facts else None
+        lane_flops = facts["lane"]["scan"]["flops"] if "lane" in facts else None
         failures += check_top(facts["top"], lane_limits, lane_area)
+        failures += check_chains(facts["top"], lane_flops)
     for failure in failures:
         print(f"fail: {failure}")
     print(f"check_floorplan: {len(failures)} failures in {', '.join(sorted(facts))}")

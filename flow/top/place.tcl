@@ -17,8 +17,43 @@ set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
 set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
 
+# scan flip-flops
+# The scan twin has two more pins, which swapMaster refuses, so each
+# flip-flop is created again under its own name with its nets. The swap is
+# made in the database because scan_replace crashes once the grid is built,
+# and before placement so that the placer sees the wider cells.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_masters {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_masters $master]} {
+        continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_masters $master]] $name]
+    foreach {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+}
+
 # global placement
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# scan chains
+source flow/top/scan.tcl
 
 # tie cells
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
