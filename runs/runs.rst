@@ -39,3 +39,13 @@ um2. Records are in this folder under the run's name.
      - not routed
      - not run
      - 679,206
+   * - trial-2
+     - e6c1c2f
+     - ludwigite
+     - placement, scan stitched
+     - +0.060
+     - 0
+     - -0.331
+     - not routed
+     - not run
+     - 787,856
