@@ -40,7 +40,7 @@ um2. Records are in this folder under the run's name.
      - not run
      - 679,206
    * - trial-2
-     - e6c1c2f
+     - 456a2b9
      - ludwigite
      - placement, scan stitched
      - +0.060
