@@ -17,10 +17,10 @@ placement; clock trees, routing, GDS and the full sign-off are still to come.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.70 ns, slow corner with 5% OCV | lane placed WNS +0.049 ns; chip placed WNS -0.175 ns (spi_miso, fixed in the RTL since) | trial-1, 3d7bdef |
+| Core clock | 8.70 ns, slow corner with 5% OCV | placed with scan: lane WNS +0.049 ns, chip WNS +0.060 ns | trial-1, 3d7bdef; trial-2, 456a2b9 |
 | Line time | at most 864 cycles a line on sorter images | 215 cycles (bench workload) | signoff bench, ea10f23 |
 | Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every requester and bank (RTL) | make latency, 7827242 |
-| Utilization | 50% | 51.0% counted flat, 63.3% with lane outlines | trial-1, 3d7bdef |
+| Utilization | 50% | 50.5% at the floorplan and 54.5% placed, counted flat | trial-2, 456a2b9 |
 | Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
 | Setup, hold at slow and fast, extracted | no negative slack | not run | |
 | Static IR drop | 3% per rail (1% lane, 2% top) | not run | |
@@ -72,6 +72,7 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   not implemented yet.
 - The lane takes about 12 cycles for a run that continues an object, against
   the 6 of the plan. The sorter workload still takes 215 cycles a line.
-- Mutants: 23 of 30 caught over all modules at the chip (at least 26 needed).
+- Mutants: the chip catches 26 of 30 over all modules and 14 of 20 in control
+  logic; the lane level catches 21 of 30 over all (at least 26 needed).
 - Clock trees, routing, GDS, the full sign-off and the own scripts of the
   sign-off set have not been run.
