@@ -107,8 +107,9 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        path is 2.0 mm, not 1.3 mm.
      - medium
      - The centre is about 500 um wide and lanes about 580 um square. The
-       longest path is stated as 2.0 mm.
-     - chip placement run; floorplan note
+       longest path is stated as 2.0 mm. Measured at the floorplan it is
+       2.9 mm (lane 0 to the far end of bank 2), still one registered hop.
+     - chip placement runs trial-1 and trial-2; floorplan note
    * - DR-13
      - One run touches 18 objects. Sixteen unions fill the queue, the engine
        waits for the lane's run boundary, and the lane waits for a queue entry.

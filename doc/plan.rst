@@ -520,10 +520,37 @@ valid transfer on ``mask_``, ``row_`` or ``lbl_``.
 Floorplan
 ---------
 
-The core is about 2,200 um square at 50% utilization, counted as standard cells
-and macros, the monitor included, over the core area. The die is about 2,900 um
-square with 80 x 180 um pad cells, 70 um bond pads and a seal ring. The core
-outline is fixed at RTL freeze.
+The core is 2,298.24 um square and the die 3,000 um square. The core outline
+is fixed at RTL freeze.
+
+The core follows from the synthesized cell area at 50% utilization, counted as
+the specification counts it: standard cells of the top and the lanes, the SRAMs
+and the monitor, over the core area.
+
+====================================  ==============
+Item                                  Area (mm2)
+====================================  ==============
+top standard cells                    0.613
+four lanes' standard cells            0.353
+eight 512x64 bank macros              1.201
+four 512x32 line buffers              0.319
+monitor                               0.123
+total                                 2.609
+core at 50%                           5.217 (2,284 um square)
+====================================  ==============
+
+The side is rounded up to 2,298.24 um, a whole number of sites and rows. The
+pinwheel alone (keep-out, west column and north row with 10 um gaps) needs
+only 2,230 um, so area sets the size. Around the core each side has a 31 um
+ring channel, the 180 um pad cells, and 140 um for the 70 um bond pads and the
+seal ring, which gives the 3,000 um die. At the floorplan the utilization is
+50.5%, and scan brought the placed figure to 54.5% (run trial-2). Counted with
+each lane by its outline instead, the placed figure is 66.8%.
+
+The lane is 595.20 um square. Its 88,535 um2 of cells at synthesis and the
+79,720 um2 line buffer fill 49.8% of its core, and scan and repair bring the
+placed lane to 56.7% (run trial-1). At the 580 um first planned, the placed
+lane reached 60.2%.
 
 The eight bank macros stand along the core edges in a pinwheel, each pair with
 its pins facing the centre. Bank 0 is a row of two R0 macros along the north
@@ -532,7 +559,7 @@ keep-out. Banks 1 and 3 are columns of two macros, R270 on the east edge and R90
 on the west edge, the west column starting above the keep-out. A 100 um gap
 between the two macros of each bank passes the pad signals and the clock trunk.
 
-The four lanes, about 580 um square, stand in the corners of the interior: lane
+The four lanes stand in the corners of the interior: lane
 0 north-west, lane 1 north-east, lane 2 south-west and lane 3 south-east. The
 cross between them is about 500 um wide. Its centre holds the hub (crossbar,
 engine and curvature unit, about 7,400 cells), and its arms carry each bank's
@@ -541,9 +568,13 @@ column, the formatter inside the east column and the SPI registers below the
 north row. The south-west corner holds the 350 x 350 um monitor keep-out, a hard
 placement blockage with routing blockages on Metal1 to Metal5.
 
-The longest lane-to-bank path, from lane 1 to the far end of bank 2, is about
-2.0 mm each way and has a full cycle. At an estimated 2.5 ns for the hop it
-leaves about 5 ns of slack.
+Any pinwheel puts one bank's far end in the corner opposite some lane, about
+the core side plus 300 um away. Measured at the floorplan from the lanes' port
+pins to the far end of each bank's pin edge, the longest path is lane 0 to bank
+2, 2,844 um for requests and 2,882 um for responses, longer than the 2.0 mm
+first estimated. Each hop has a full cycle, since requests and responses are
+registered at both ends. The routed length and slack of every lane-to-bank path
+are given in :doc:`floorplan`.
 
 Power
 -----
