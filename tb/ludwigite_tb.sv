@@ -87,6 +87,7 @@ module ludwigite_tb;
 
   localparam int MAY_DROP = 1;
   localparam int MAY_MISS = 2;
+  localparam int FEWER_PIXELS = 4;
 
   localparam int LINE_BYTES = 384;
   localparam int LINE_CYCLES = 1000;
@@ -380,6 +381,7 @@ module ludwigite_tb;
   int          expected_epoch [0:MAX_EXPECTED-1];
   int          expected_flags [0:MAX_EXPECTED-1];
   int          expected_line [0:MAX_EXPECTED-1];
+  int          expected_slack [0:MAX_EXPECTED-1];
   bit          expected_used [0:MAX_EXPECTED-1];
   int          expected_count = 0;
   int          ignore_epoch [0:MAX_IGNORE-1];
@@ -416,9 +418,18 @@ module ludwigite_tb;
       expected_flags[i] = int'(expect_mem[1 + 4 * i][23:16]);
       expected[i] = {expect_mem[1 + 4 * i][15:0], expect_mem[2 + 4 * i], expect_mem[3 + 4 * i]};
       expected_line[i] = int'(expect_mem[4 + 4 * i][15:0]);
+      expected_slack[i] = int'(expect_mem[4 + 4 * i][31:16]);
       expected_used[i] = 1'b0;
     end
   endtask
+
+  // runs that took label 0 add no pixels, so an object that they touched may
+  // count up to the slack fewer pixels than the model, with every other field exact
+  function automatic bit agrees(input int e, input logic [79:0] d);
+    if (expected[e] == d) return 1'b1;
+    if ((expected_flags[e] & FEWER_PIXELS) == 0 || expected[e][79:16] != d[79:16]) return 1'b0;
+    return d[15:0] <= expected[e][15:0] && int'(d[15:0]) + expected_slack[e] >= int'(expected[e][15:0]);
+  endfunction
 
   task automatic compare_descriptors();
     int kept;
@@ -439,7 +450,7 @@ module ludwigite_tb;
     for (int r = 0; r < kept; r++) begin
       found = -1;
       for (int e = 0; e < expected_count; e++) begin
-        if (!expected_used[e] && expected_epoch[e] == received_epoch[r] && expected[e] == received[r]) begin
+        if (!expected_used[e] && expected_epoch[e] == received_epoch[r] && agrees(e, received[r])) begin
           if (found < 0 || (expected_flags[found] != 0 && expected_flags[e] == 0)) found = e;
           if (expected_flags[e] == 0) break;
         end

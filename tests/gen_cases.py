@@ -78,6 +78,7 @@ PIN_IRQ = 1
 # expected descriptor flags
 MAY_DROP = 1
 MAY_MISS = 2
+FEWER_PIXELS = 4
 
 # slot header flags
 SLOT_IDLE = 0x01
@@ -513,6 +514,14 @@ def mark(bench, epoch, low, high, flag):
             e["flags"] |= flag
 
 
+def fewer_pixels(bench, epoch, line, slack):
+    """Let the OBJECT descriptors queued at one line count up to slack fewer pixels."""
+    for e in bench.expected:
+        if e["epoch"] == epoch and e["line"] == line and e["data"][0] == lw.OBJECT:
+            e["flags"] |= FEWER_PIXELS
+            e["slack"] = slack
+
+
 def line_of_slot(bench, slot):
     for index, number, s in epoch_entries(bench, bench.slots[slot]["epoch"]):
         if index == slot:
@@ -578,7 +587,7 @@ def write_cases(bench, directory):
         expect.append((e["epoch"] << 24) | (e["flags"] << 16) | (d[0] << 8) | d[1])
         expect.append(int.from_bytes(d[2:6], "big"))
         expect.append(int.from_bytes(d[6:10], "big"))
-        expect.append(e["line"] & 0xFFFF)
+        expect.append((e.get("slack", 0) << 16) | (e["line"] & 0xFFFF))
     write_hex(base + "_expect.hex", expect)
 
 
@@ -782,6 +791,63 @@ def speck_offset(phase, spacing=4):
     return 0 if phase % 2 == 0 else spacing // 2
 
 
+def loop_rows(loops=8, pitch=16):
+    """Strip pieces joined at the seams, each under a row of closed U shapes."""
+    canvas = Canvas(3)
+    for k in range(lw.LANES):
+        base = k * lw.STRIP
+        canvas.rect(base + 8, 0, base + lw.STRIP - 9, 0)
+        for j in range(loops):
+            x = base + 24 + pitch * j
+            canvas.rect(x, 1, x + 1, 1)
+            canvas.rect(x + 6, 1, x + 7, 1)
+            canvas.rect(x, 2, x + 7, 2)
+    for seam in range(1, lw.LANES):
+        canvas.rect(seam * lw.STRIP - 12, 1, seam * lw.STRIP + 11, 1)
+    return canvas.runs()
+
+
+def drained_rows(bar=700, join=676):
+    """Bars beside specks that drain the label queues, then runs into the bars.
+
+    Each run touches the last specks of its strip, which find the queue empty
+    unless a refill has just come, and then the bar. Returns the rows and the
+    number of specks that each run touches.
+    """
+    canvas = Canvas(3)
+    for k in range(lw.LANES):
+        base = k * lw.STRIP
+        canvas.rect(base + bar, 0, base + bar + 2, 1)
+        for column in range(base, base + bar - 16, 4):
+            canvas.rect(column, 1, column, 1)
+        canvas.rect(base + join, 2, base + bar + 2, 2)
+    return canvas.runs(), len(range(join, bar - 16, 4))
+
+
+def bit_nine_rows(pairs=4, per_row=32):
+    """Bars in strip 0 whose labels differ only in bit 9, then one run across them.
+
+    Only lane 0 starts objects here, so once its first queue is used it takes
+    consecutive counter labels, and each bar of the second group comes 512
+    labels after the bar just right of it.
+    """
+    first = [(200 + 40 * i, 202 + 40 * i) for i in range(pairs)]
+    second = [(180 + 40 * i, 182 + 40 * i) for i in range(pairs)]
+    bars = [(20, 22)]
+    rows = [bars + [(500 + 10 * j, 500 + 10 * j) for j in range(lw.LABEL_QUEUE - 1)]]
+    bars = bars + first
+    rows.append(list(bars))
+    left = 512 - pairs
+    while left > 0:
+        count = min(per_row, left)
+        offset = 400 + speck_offset(len(rows))
+        rows.append(bars + [(offset + 4 * j, offset + 4 * j) for j in range(count)])
+        left -= count
+    rows.append(bars + second)
+    rows.append([(20, 200 + 40 * pairs)])
+    return [lw.merge_intervals(r) for r in rows]
+
+
 def make_dense():
     b = Bench("dense", seed=13)
     b.allowed_warnings = ["flush the queue", "point table holds", "new objects in one strip",
@@ -789,6 +855,12 @@ def make_dense():
     start(b)
     b.line([], trigger=True)
     b.blank(1)
+
+    # one root under loops in every strip
+    # the second leg of a loop finds its root in the lane's cache while the
+    # first leg's accumulate may still wait at the bank behind the other lanes
+    b.lines(loop_rows())
+    b.blank(3)
 
     # design review DR-3, speck line
     b.wait_slot(1, 500)
@@ -893,8 +965,15 @@ def make_labels():
     start(b)
     b.write(MIN_PIXELS, 6)
     b.set(min_pixels=6)
+
+    # labels 512 apart in one run, before any other lane takes a label
+    rows = bit_nine_rows()
+    b.line(rows[0], trigger=True)
+    b.lines(rows[1:])
+    b.blank(3)
+
     bridges = [4 * i for i in range(0, 768, 8)]
-    b.specks(0, 4, trigger=True)
+    b.specks(0, 4)
     b.specks(2, 4)
     b.specks(0, 4)
     b.line([(c + 1, c + 3) for c in bridges])
@@ -920,9 +999,15 @@ def make_labels():
         for i in range(lw.LABEL_QUEUE):
             canvas.rect(base + 20 + 10 * i, 13, base + 20 + 10 * i, 13)
     b.lines(canvas.runs())
+
+    # runs whose first touched specks took label 0, ending in a labelled bar
+    rows, touched = drained_rows()
+    b.lines(rows)
+    retire = len(b.slots)
     tail(b)
     b.finish_program()
     build_expected(b)
+    fewer_pixels(b, 0, line_of_slot(b, retire), touched)
     t = b.totals
     b.check32(LINES_LO, t["lines"][0] - 2, t["lines"][1])
     b.check_range(LABEL_OVF, 1, 0xFFFF)
