@@ -5,13 +5,17 @@ LANE_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE)/lw_lane_$(corner).lib)
 TOP := build/ludwigite
 TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract ci-lane top-synth
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-route lane-final lane-abstract ci-lane top-synth
 .PHONY: check-floorplan check-floorplan-bad FORCE
 
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
+lane-cts: $(LANE)/5_cts.odb
+lane-grt: $(LANE)/6_grt.odb
+lane-route: $(LANE)/6_route.odb
+lane-final: $(LANE)/6_final.gds
 lane-abstract: $(LANE)/lw_lane.lef $(LANE_LIBS)
 ci-lane: $(LANE)/3_3_place_gp.odb
 top-synth: $(TOP)/1_synth.v
@@ -69,12 +73,41 @@ $(LANE)/3_3_place_gp.odb: $(LANE)/stamps/place
 $(LANE)/4_place.odb: $(LANE)/stamps/place | $(LANE)/3_3_place_gp.odb
 	$(call stage,$(LANE)/logs/4_place,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/place.tcl)
 
+# clock tree
+$(LANE)/stamps/cts: $(LANE)/4_place.odb FORCE
+	$(call stamp,flow/lane/cts.tcl constraints/lw_lane_func.sdc $(LANE)/4_place.odb)
+
+$(LANE)/5_cts.odb: $(LANE)/stamps/cts
+	$(call stage,$(LANE)/logs/5_cts,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/cts.tcl)
+
+# routing and fill
+# lane-grt stops at global routing, for judging congestion and timing before
+# the detailed route.
+$(LANE)/stamps/route: $(LANE)/5_cts.odb FORCE
+	$(call stamp,flow/lane/route.tcl constraints/lw_lane_func.sdc $(LANE)/5_cts.odb)
+
+$(LANE)/6_grt.odb: $(LANE)/stamps/route
+	$(call stage,$(LANE)/logs/6_grt,env THREADS=$(THREADS) ROUTE_STOP=global openroad -no_init -exit flow/lane/route.tcl)
+
+$(LANE)/6_final.odb: $(LANE)/stamps/route
+	$(call stage,$(LANE)/logs/6_route,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/route.tcl)
+
+$(LANE)/6_route.odb $(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+	@test -f $@
+
+# gds
+$(LANE)/stamps/gds: $(LANE)/6_final.def FORCE
+	$(call stamp,flow/lane/gds.py $(LANE)/6_final.def)
+
+$(LANE)/6_final.gds: $(LANE)/stamps/gds
+	$(call stage,$(LANE)/logs/6_gds,klayout -zz -rd in_def=$(LANE)/6_final.def -rd out_gds=$@ -r flow/lane/gds.py)
+
 # abstract views
-$(LANE)/stamps/abstract: $(LANE)/4_place.odb FORCE
-	$(call stamp,flow/lane/abstract.tcl constraints/lw_lane_func.sdc $(LANE)/4_place.odb)
+$(LANE)/stamps/abstract: $(LANE)/6_final.odb FORCE
+	$(call stamp,flow/lane/abstract.tcl constraints/lw_lane_func.sdc $(LANE)/6_final.odb)
 
 $(LANE)/lw_lane_%.lib: $(LANE)/stamps/abstract
-	$(call stage,$(LANE)/logs/5_abstract_$*,env THREADS=1 CORNER=$* SOURCE_DB=4_place.odb openroad -no_init -exit flow/lane/abstract.tcl)
+	$(call stage,$(LANE)/logs/7_abstract_$*,env THREADS=1 CORNER=$* SOURCE_DB=6_final.odb openroad -no_init -exit flow/lane/abstract.tcl)
 
 $(LANE)/lw_lane.lef: $(LANE)/lw_lane_slow_1p08V_125C.lib
 	@test -f $@
@@ -100,3 +133,9 @@ check-floorplan-bad:
 	else \
 		echo "check_floorplan did not catch the bad floorplan"; exit 1; \
 	fi
+
+# layout picture
+pictures: $(LANE)/6_final.png
+
+$(LANE)/6_final.png: $(LANE)/6_final.odb scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DB=$< IMG=$@ RESOLUTION=0.5 openroad -no_init -exit scripts/layout_image.tcl > $@.log 2>&1

@@ -10,25 +10,10 @@ read_db $out/$::env(SOURCE_DB)
 set sram_corner [string map {m40C m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+set ::clock_tree_built 1
 read_sdc constraints/lw_lane_func.sdc
 
-set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
-set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
-
-# provisional clock tree
-# A placed database has one clock net for a thousand sinks, which would give
-# the views over 10 ns of clock latency, so a tree is built in this session for
-# the views alone and is not written back.
-if {[llength [get_cells -quiet clkbuf_*]] == 0} {
-    clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-        -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
-    set ::clock_tree_built 1
-    read_sdc constraints/lw_lane_func.sdc
-}
-estimate_parasitics -placement
-
-# views
-write_timing_model -library_name lw_lane_$corner -cell_name lw_lane $out/lw_lane_$corner.lib
+# abstract
 if {[string match slow_* $corner]} {
     write_abstract_lef -bloat_occupied_layers $out/lw_lane.lef
 
@@ -50,3 +35,11 @@ if {[string match slow_* $corner]} {
     puts -nonewline $handle $text
     close $handle
 }
+
+# timing view
+# Extraction drops the router's patches from the database in memory, so it
+# follows the abstract.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+write_timing_model -library_name lw_lane_$corner -cell_name lw_lane $out/lw_lane_$corner.lib

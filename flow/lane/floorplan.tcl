@@ -37,6 +37,10 @@ set buffer_x [expr {$margin_x + 4.80}]
 set buffer_y [expr {$margin_y + floor(($side - 2 * $margin_y - $buffer_height) / 3.78) * 3.78}]
 place_macro -macro_name $buffer_name -location "$buffer_x $buffer_y" -orientation R0 -exact
 
+# rows under the line buffer would carry Metal1 rails across its own Metal1,
+# and a sliver of rows beside it stops the grid tool, so both are cut
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 20
+
 set halo 7.56
 create_blockage -region "0 [expr {$buffer_y - $halo}] [expr {$buffer_x + $buffer_width + $halo}] $side"
 
