@@ -72,3 +72,13 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+[[allow]]
+what = "constant_output"
+names = ["req_op[2]", "req_payload"]
+reason = "lanes issue only read, init and accumulate, whose operation codes are below 4 and whose run fields fill payload bits 34:0; the upper payload bits carry write data, which only the engine sends"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_data"]
+reason = "a lane's find needs only the parent field, bits 10:0, of the entry that the crossbar returns to every requester"
