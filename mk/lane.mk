@@ -121,8 +121,10 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	$(call stage,$(TOP)/logs/1_synth,env LEVEL=ludwigite RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
 
 # floorplan targets
-check-floorplan: ci-lane top-floorplan check-floorplan-bad
-	openroad -python -exit scripts/check_floorplan.py --lane $(LANE)/3_3_place_gp.odb --top build/ludwigite/2_floorplan.odb
+# The chip's chains are stitched after its global placement, so the chip is
+# checked on its placed database.
+check-floorplan: ci-lane top-place check-floorplan-bad
+	openroad -python -exit scripts/check_floorplan.py --lane $(LANE)/3_3_place_gp.odb --top build/ludwigite/4_place.odb
 
 check-floorplan-bad:
 	@mkdir -p build
