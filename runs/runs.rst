@@ -49,3 +49,13 @@ um2. Records are in this folder under the run's name.
      - not routed
      - not run
      - 787,856
+   * - lane-1
+     - 9379c82
+     - lw_lane
+     - routed, filled, GDS, sign-off
+     - +0.271
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 111,988 placed
