@@ -58,4 +58,4 @@ um2. Records are in this folder under the run's name.
      - +0.024
      - 0
      - 0
-     - 111,988 placed
+     - 124,127
