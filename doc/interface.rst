@@ -55,7 +55,9 @@ Descriptor port
 
 ``desc_data`` and ``desc_valid`` change after the rising edge of ``desc_clk``.
 ``desc_clk`` is high for half a core clock period in every two, a duty cycle of 25%,
-because it is made by a clock gate.
+because it is made by a clock gate. While ``rst_n`` is low the gate is held
+open and ``desc_clk`` runs at the ``clk_core`` rate, so that the descriptor
+domain is clocked while its reset is asserted.
 A byte is transferred at a rising edge of ``desc_clk`` at which ``desc_valid``
 and ``desc_ready`` are both 1. A descriptor is 10 bytes, sent in consecutive
 transfers, and ``desc_ready`` may fall at any byte, which holds the current byte

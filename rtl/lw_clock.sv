@@ -11,6 +11,7 @@ module lw_clock (
 );
 
   logic divider;
+  logic gate_enable;
 
   // test mode clock muxes
   sg13g2_mux2_2 u_cam_mux (
@@ -36,10 +37,13 @@ module lw_clock (
     end
   end
 
+  // held open in reset so that the descriptor domain sees a clock while its reset is asserted
+  assign gate_enable = divider | ~rst_n;
+
   // the gate passes every second clk_core pulse, so clk_desc rises with clk_core
   lw_clock_gate u_desc_gate (
     .clk         (clk_core),
-    .enable      (divider),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gclk        (clk_desc)
   );

@@ -534,8 +534,14 @@ module ludwigite_tb;
     join_none
 
     // chip reset
+    // spi_sclk pulses once with spi_cs_n high while rst_n is low. The SPI registers see no other
+    // clock in reset, and a reset held low from time zero gives their asynchronous reset no edge.
     rst_n = 1'b0;
-    #500;
+    #200;
+    spi_sclk = 1'b1;
+    #50;
+    spi_sclk = 1'b0;
+    #250;
     rst_n = 1'b1;
     last_rst_rise = $realtime;
     release_ref = $realtime;
