@@ -48,13 +48,30 @@ the other checks that apply, coverage and slack among them.
   payload bits that a lane never drives and the response bits that its finds
   never read. They are listed with reasons in ``signoff/lw_lane.toml``
   (commit f331d25), and structure now passes.
-* gatesim fails every run from random starts, on the synthesized netlist as
-  well as the final one, with the RTL bench passing. The first symptom is
-  ``register pair 05 reads 0, expected 163`` in the workload. Its cause is
-  being traced.
-* record needs a row in ``runs/signoff.csv``, written by a run with
-  ``--record`` once the rest passes.
+* gatesim failed every run from random starts, on the synthesized netlist as
+  well as the final one, with the RTL bench passing. The first symptom was
+  ``register pair 05 reads 0, expected 163`` in the workload. The RTL failed
+  from the same starts: ``rst_n`` is low from time zero, so the SPI frame
+  registers and the descriptor domain, whose clocks stop in reset, kept their
+  random values. The descriptor clock gate now opens while ``rst_n`` is low,
+  and the bench pulses ``spi_sclk`` once in reset (commit 2102842).
 * mutants catch 24 of 30 over all modules, listed in ``signoff/pending``.
+
+Second sign-off
+---------------
+
+``signoff run signoff/lw_lane.toml -j 6 --record`` at commit 2102842::
+
+    PASS  slack        42 of 42 items passed, 47 s
+    PASS  lvs          10 of 10 items passed, 182 s
+    PASS  gatesim      14 of 14 items passed, 394 s
+    PASS  drc          3 of 3 items passed, 447 s
+    OPEN  mutants      1 of 2 items passed, 717 s
+    figures: ... setup_slack_ns=0.24538 hold_slack_ns=0.023573 power_mw=2.3936
+    SIGNOFF OPEN lw_lane (not signed off): 27 passed; open: mutants
+
+Every check passes but the mutants, which stand in ``signoff/pending``. The
+figures are recorded in ``runs/signoff.csv``.
 
 .. image:: images/lw_lane_final_1.png
    :width: 400
