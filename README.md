@@ -10,8 +10,10 @@ and four hardened lane partitions.
 
 <img src="doc/images/ludwigite_place.png" width="320" alt="placed chip">
 
-The design is **not signed off**. The RTL, bench and both levels have reached
-placement; clock trees, routing, GDS and the full sign-off are still to come.
+The design is **not signed off**. The lane is routed to a GDS and its full
+sign-off run is OPEN with every check passing but the mutant bar. The chip has
+reached placement with scan, and its clock tree, routing, GDS and sign-off are
+still to come.
 
 ## Targets and results
 
@@ -22,9 +24,11 @@ placement; clock trees, routing, GDS and the full sign-off are still to come.
 | Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every requester and bank (RTL) | make latency, 7827242 |
 | Utilization | 50% | 50.5% at the floorplan and 54.5% placed, counted flat | trial-2, 456a2b9 |
 | Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
-| Setup, hold at slow and fast, extracted | no negative slack | not run | |
-| Static IR drop | 3% per rail (1% lane, 2% top) | not run | |
-| DRC, LVS, seal ring, fill | clean | not run | |
+| Setup, hold at slow and fast, extracted | no negative slack | lane: setup +0.245 ns, hold +0.024 ns; chip not routed | lane-1, 2102842 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02% per rail; chip not run | lane-1, 9379c82 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver); chip not run | lane-1, 2102842 |
+| Seal ring, fill | on the chip GDS | not run | |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants 24 of 30 | lane-1, 2102842 |
 
 ## Layout of the repository
 
