@@ -33,7 +33,7 @@ step "lane function" verdict build/ci/lane_function.log signoff run signoff/lw_l
 step "chip function" verdict build/ci/chip_function.log signoff run signoff/ludwigite.toml --only lock,design,bench,mutants -j 12
 step "lane flow to global placement" make ci-lane THREADS=12
 step "lane early" verdict build/ci/lane_early.log signoff run signoff/lw_lane.toml --early build/lw_lane/3_3_place_gp.odb
-step "chip synthesis" make top-synth THREADS=12
+step "chip synthesis and lane views" make top-synth lane-abstract THREADS=12
 step "chip early" verdict build/ci/chip_early.log signoff run signoff/ludwigite.toml --early build/ludwigite/1_synth.v
 step "floorplan targets" make check-floorplan THREADS=12
 
