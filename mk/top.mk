@@ -2,11 +2,14 @@ TOP := build/ludwigite
 TOP_LANE := build/lw_lane
 TOP_ENV = OUT=$(TOP) NETLIST=$(TOP)/1_synth.v LANE_VIEWS=$(TOP_LANE) THREADS=$(THREADS)
 
-.PHONY: top-floorplan top-pdn top-place top-pads FORCE
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-pads FORCE
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/6_grt.odb
+top-route: $(TOP)/6_route.odb
 top-pads: doc/pads.rst
 
 FORCE:
@@ -51,6 +54,34 @@ $(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib FO
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call top_stage,4_place,env $(TOP_ENV) openroad -no_init -exit flow/top/place.tcl)
+
+# clock tree
+$(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib FORCE
+	$(call top_stamp,flow/top/cts.tcl constraints/ludwigite_func.sdc $(TOP)/4_place.odb \
+		views/lw_monitor_slow_1p08V_125C.lib views/lw_monitor_fast_1p32V_m40C.lib \
+		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
+
+$(TOP)/5_cts.odb: $(TOP)/stamps/cts
+	$(call top_stage,5_cts,env $(TOP_ENV) openroad -no_init -exit flow/top/cts.tcl)
+
+# routing and fill
+# top-grt stops at global routing, for judging congestion and timing, and the
+# detailed route starts from its database.
+$(TOP)/stamps/grt: $(TOP)/5_cts.odb FORCE
+	$(call top_stamp,flow/top/route.tcl constraints/ludwigite_func.sdc $(TOP)/5_cts.odb \
+		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
+
+$(TOP)/6_grt.odb: $(TOP)/stamps/grt
+	$(call top_stage,6_grt,env $(TOP_ENV) ROUTE_STOP=global openroad -no_init -exit flow/top/route.tcl)
+
+$(TOP)/stamps/route: $(TOP)/6_grt.odb FORCE
+	$(call top_stamp,flow/top/route.tcl $(TOP)/6_grt.odb)
+
+$(TOP)/6_route.odb: $(TOP)/stamps/route
+	$(call top_stage,6_route,env $(TOP_ENV) ROUTE_START=detail openroad -no_init -exit flow/top/route.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_route.odb
+	@test -f $@
 
 # pad list
 $(TOP)/stamps/pads: $(TOP)/2_floorplan.odb FORCE

@@ -59,3 +59,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0
      - 124,127
+   * - chip-1
+     - see record
+     - ludwigite
+     - global route, detailed route stopped
+     - +0.052
+     - 0
+     - +0.050
+     - 0
+     - 25,985 at stop
+     - not measured

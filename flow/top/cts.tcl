@@ -1,0 +1,312 @@
+set out $::env(OUT)
+set views $::env(LANE_VIEWS)
+set reports $out/reports
+file mkdir $reports
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+set start [expr {[info exists ::env(CTS_START)] ? $::env(CTS_START) : "tree"}]
+
+# design and timing
+# Repair sees the slow and the fast corner at once, so that hold buffers added
+# at the fast corner are paid for in setup at the slow one.
+if {$start eq "repair"} {
+    read_db $out/5_1_tree.odb
+} else {
+    read_db $out/4_place.odb
+}
+define_corners slow fast
+foreach {corner cells sram io} {
+    slow slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C
+} {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+    read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+    read_liberty -corner $corner $views/lw_lane_$cells.lib
+    read_liberty -corner $corner views/lw_monitor_$cells.lib
+}
+read_sdc constraints/ludwigite_func.sdc
+
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+# Delay cells are free from here on, for hold repair.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+set block [ord::get_db_block]
+
+proc clock_arrivals {pins} {
+    set late 0.0
+    set early 0.0
+    set lates {}
+    foreach pin $pins {
+        lappend lates [get_property $pin arrival_max_rise]
+        set late [expr {$late + [lindex $lates end]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    }
+    set count [llength $pins]
+    set lates [lsort -real $lates]
+    return [list [expr {$late / $count}] [expr {$early / $count}] [lindex $lates 0] [lindex $lates end]]
+}
+
+proc lane_insertion {views} {
+    set handle [open $views/lw_lane_slow_1p08V_125C.lib]
+    set view [read $handle]
+    close $handle
+    set pattern {pin\("?clk_core"?\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $view -> delay]} {
+        error "no min_clock_tree_path on clk_core in the lane's slow view"
+    }
+    return $delay
+}
+
+if {$start ne "repair"} {
+    # bank read registers
+    # The SRAM's clock-to-output leaves under 2 ns of the cycle at the slow
+    # corner, so each read register belongs beside its data pin. The placer
+    # pulled many toward the hub, around the lanes, where global routes
+    # missed by 0.7 ns after repair. They move to their pins here, before
+    # the tree, and the buffers that repair had put between go.
+    set moved 0
+    set detours {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set nets [list [$iterm getNet]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach sink [$net getITerms] {
+                    set cell [$sink getInst]
+                    if {![$sink isInputSignal] || $cell eq $inst} {
+                        continue
+                    }
+                    set master [[$cell getMaster] getName]
+                    if {[string match sg13g2_buf_* $master]} {
+                        lappend detours [$cell getName]
+                        lappend nets [[$cell findITerm X] getNet]
+                    } elseif {[string match sg13g2_sdf* $master] && [[$sink getMTerm] getName] eq "D"} {
+                        $cell setLocation $x $y
+                        incr moved
+                    }
+                }
+            }
+        }
+    }
+    puts "bank read registers: $moved moved, [llength $detours] buffers removed"
+    if {[llength $detours]} {
+        remove_buffers {*}$detours
+    }
+    detailed_placement
+
+    # clock groups
+    # The ungated registers of clk_core and the lanes' clock pins are kept for
+    # the alignment below, before the tree renames their nets.
+    set top_clock [[[$block findInst pad_clk_core] findITerm p2c] getNet]
+    set top_registers {}
+    set lane_pins {}
+    foreach iterm [$top_clock getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[[[$iterm getInst] getMaster] getName] eq "lw_lane"} {
+            lappend lane_pins $name
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend top_registers $name
+        }
+    }
+
+    # bank clock pins
+    # The tree builder gives macros an early tree of their own, which would
+    # clock the SRAMs ahead of their banks' registers. Their clock pins come
+    # off the gated clock here and go back on a leaf of the same bank's
+    # register tree once it is built.
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            continue
+        }
+        set iterm [$inst findITerm A_CLK]
+        set registers {}
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
+                lappend registers [$sink getInst]
+            }
+        }
+        lappend srams $iterm $registers
+        $iterm disconnect
+    }
+
+    # clock tree
+    # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+    # take at most 8 sinks. Buffers every 200 um keep the tree across the
+    # 2.3 mm core a few levels shorter than at 100 um.
+    clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+        -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+        -distance_between_buffers 200 -dont_use_dummy_load
+
+    # Each SRAM takes the nearest leaf of its bank with room under the fanout limit.
+    foreach {iterm registers} $srams {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set best NULL
+        set best_distance 1e12
+        foreach register $registers {
+            set net [[$register findITerm CLK] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [$net getITermCount] > 8} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no leaf of its bank for [[$iterm getInst] getName]"
+        }
+        $iterm connect $best
+        puts "[[$iterm getInst] getName]: [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um"
+    }
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets
+    detailed_placement
+    estimate_parasitics -placement
+
+    # lane alignment
+    # A lane's port registers are clocked min_clock_tree_path after its clock
+    # pin, and the tree builder left the top's registers about 0.6 ns ahead
+    # of them. Buffers at the root of the top's register tree delay it until
+    # its mean slow arrival is within half a stage of the lanes' port
+    # registers.
+    set target [expr {[lindex [clock_arrivals [get_pins $lane_pins]] 0] + [lane_insertion $views]}]
+    set registers [get_pins $top_registers]
+    set root_net NULL
+    foreach iterm [$top_clock getITerms] {
+        if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+            set root [$iterm getInst]
+            set root_net [[$root findITerm X] getNet]
+        }
+    }
+    if {$root_net eq "NULL"} {
+        error "no register tree under [$top_clock getName]"
+    }
+    lassign [$root getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set stage 0
+    while {$stage < 12} {
+        set arrival [lindex [clock_arrivals $registers] 0]
+        puts [format "lane alignment: registers %.3f ns, lane port registers %.3f ns" $arrival $target]
+        if {$target <= $arrival || ($stage > 0 && $target - $arrival < 0.5 * $stage_delay)} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$root_net getName] -location $location \
+            -buffer_name clkdelay_$stage -net_name clkdelay_net_$stage
+        estimate_parasitics -placement
+        set stage_delay [expr {[lindex [clock_arrivals $registers] 0] - $arrival}]
+        incr stage
+    }
+    detailed_placement
+    write_db $out/5_1_tree.odb
+    if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
+        exit
+    }
+}
+
+# port budgets
+# The SDC is read again with the tree in place, so that its clocks are
+# propagated and any port budget it counts from the registers' mean clock
+# arrival follows the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/ludwigite_func.sdc
+estimate_parasitics -placement
+report_clock_skew -scenes slow -include_internal_latency > $reports/5_cts_skew.txt
+report_clock_skew -scenes fast -include_internal_latency >> $reports/5_cts_skew.txt
+report_clock_latency -scenes slow -include_internal_latency > $reports/5_cts_latency.txt
+report_clock_latency -scenes fast -include_internal_latency >> $reports/5_cts_latency.txt
+
+# descriptor clocks
+# With two corners in one session, desc_clk_div and the forwarded desc_clk
+# take the slow latency up to their gate at the fast corner too, which shows
+# false hold misses of 1.5 ns into the divided domain and 4.5 ns at the
+# descriptor port, and times desc_ready from the slow forwarded clock against
+# the fast divided one for setup. Those checks are judged with one corner
+# loaded, so repair leaves them alone here.
+set_false_path -hold -to [get_clocks desc_clk_div]
+set_false_path -hold -to [get_ports {desc_valid desc_data[*]}]
+set_false_path -hold -from [get_ports desc_ready]
+set_false_path -setup -from [get_ports desc_ready]
+
+# timing repair
+# Paths read about 0.6 ns slower on global routes than on placement, so setup
+# is repaired with margin. scan_en is released during repair so that the
+# chains' shift paths get their hold buffers too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+# descriptor port
+# The forwarded clock leaves through the same kind of pad as its data, and
+# with one corner loaded the port missed hold by up to 50 ps at the fast
+# corner. A delay cell ahead of each data pad buys that back from a setup
+# slack of several ns.
+foreach pad [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat pad_desc_data_ $bit}] pad_desc_valid] {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pad/c2p] \
+        -buffer_name ${pad}_hold -net_name ${pad}_hold
+}
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -format full_clock_expanded \
+    > $reports/5_cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
+
+set summary [open $reports/5_cts_summary.txt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-24s%.3f ns" "$corner setup" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-24s%.3f ns" "$corner hold" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $summary [format "%-24s%.3f ns" "total setup slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-24s%.3f ns" "total hold slack" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+set lane_pins [get_pins u_core/u_lane*/clk_core]
+set core_registers {}
+set bank_registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[lsearch [get_name [get_property $pin clocks]] clk_core] < 0
+        || [string match *lgcp* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+        continue
+    } elseif {[string match u_core/u_bank* [get_full_name $pin]]} {
+        lappend bank_registers $pin
+    } else {
+        lappend core_registers $pin
+    }
+}
+foreach {label pins} [list "lane clock pins" $lane_pins "core registers" $core_registers \
+        "bank registers" $bank_registers "bank srams" [get_pins u_core/u_bank*/*/macro/A_CLK]] {
+    lassign [clock_arrivals $pins] late early first last
+    puts $summary [format "%-24s%.3f ns slow (%.3f to %.3f), %.3f ns fast" $label $late $first $last $early]
+}
+puts $summary [format "%-24s%.3f ns slow" "lane port registers" \
+    [expr {[lindex [clock_arrivals $lane_pins] 0] + [lane_insertion $views]}]]
+puts $summary "slew violations         [sta::max_slew_violation_count]"
+puts $summary "cap violations          [sta::max_capacitance_violation_count]"
+puts $summary "fanout violations       [sta::max_fanout_violation_count]"
+puts $summary "instances               [llength [$block getInsts]]"
+close $summary
+puts [exec cat $reports/5_cts_summary.txt]
+
+write_db $out/5_cts.odb
