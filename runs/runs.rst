@@ -60,7 +60,7 @@ um2. Records are in this folder under the run's name.
      - 0
      - 124,127
    * - chip-1
-     - see record
+     - 3165425
      - ludwigite
      - global route, detailed route stopped
      - +0.052
