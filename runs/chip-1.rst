@@ -3,7 +3,9 @@ chip-1: chip clock tree and global route
 
 The chip went from its placed database with scan (trial-2) through the clock
 tree and global routing. Detailed routing was started and stopped, so there is
-no routed database yet. The scripts are ``flow/top/cts.tcl`` and
+no routed database yet. The netlist is the one synthesized before the
+descriptor clock gate was held open in reset (commit 2102842), so the chip
+must be synthesized again before its next run. The scripts are ``flow/top/cts.tcl`` and
 ``flow/top/route.tcl``, run with ``OUT``, ``THREADS`` and the lane views
 written from the routed lane (lane-1).
 
