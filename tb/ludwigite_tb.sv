@@ -320,6 +320,30 @@ module ludwigite_tb;
     endcase
   end
 
+  // forwarded clock period
+  // desc_clk runs at half the core rate, and at the full rate while rst_n is
+  // low; an interval is judged only when rst_n held still for three rises
+  realtime     desc_rise = 0.0;
+  logic [2:0]  desc_rise_reset = 3'b000;
+  int          desc_period_errors = 0;
+
+  always @(posedge desc_clk) begin
+    realtime interval;
+    realtime expected;
+    interval = $realtime - desc_rise;
+    expected = rst_n ? 2.0 * core_period : core_period;
+    desc_rise_reset = {desc_rise_reset[1:0], rst_n};
+    if (desc_rise > 100.0 && (desc_rise_reset == 3'b111 || desc_rise_reset == 3'b000)
+        && (interval < expected - 0.5 || interval > expected + 0.5)) begin
+      desc_period_errors++;
+      if (desc_period_errors <= 4) begin
+        fail($sformatf("desc_clk rose %0.2f ns after its last rise, expected %0.2f ns with rst_n %b",
+                       interval, expected, rst_n));
+      end
+    end
+    desc_rise = $realtime;
+  end
+
   // SPI frames, mode 0
   task automatic spi_frame(input logic [31:0] frame, input int bits, input bit late, output logic [15:0] value);
     realtime earliest;
