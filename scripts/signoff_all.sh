@@ -12,6 +12,7 @@ make top-place THREADS="$threads" || status=1
 signoff run signoff/ludwigite.toml -j "$threads" || status=1
 
 make latency || status=1
+make fourstate fourstate-bad || status=1
 make check-floorplan THREADS="$threads" || status=1
 
 exit $status
