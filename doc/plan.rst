@@ -680,9 +680,12 @@ the settle after the following one; a seam step that finds the union queue full
 performs the queued unions first; and no request is granted at the edge that
 loads an accumulate into the read register.
 
-Each rule was removed once to see the model fail. Each counterexample is to
-become a directed case in the bench run named beside it, and until then is
-listed as open.
+Each rule was removed once to see the model fail. Each counterexample is a
+directed case in the bench run named beside it, but the case for the free at
+the following settle cannot bring the seam child back while a run record names
+it, because the first-in first-out free list then holds over a thousand labels,
+and the two bank cases reach the cycle after an accumulate and its write cycle
+only with another lane's request.
 
 =======================================  ==================================  ===========
 Rule removed                             Counterexample                      Bench run

@@ -610,6 +610,42 @@ def tail(bench, count=3):
     bench.blank(count)
 
 
+def rhythm_rows(teeth=30, bars=16, steady=12):
+    """Rows whose runs reach one bank in the rhythm of the bank's hazards.
+
+    A comb across seam 2 splits one tooth a row from each end, so that each
+    lane sends one bottom point a row, and then runs its teeth straight down.
+    Every tooth names the comb's root, so lane 1 finds it once a row and then
+    accumulates into it as fast as it can. In strip 2 every other tooth stops
+    and a separate bar takes its place, so lane 2 reads the comb's root again
+    for each tooth while lane 1 is accumulating into it. Bars in strips 0 and
+    3 read the root of their own bar and then accumulate into it. The bars
+    end a few at a time.
+    """
+    split = teeth + 1
+    last = split + steady
+    canvas = Canvas(last + 1)
+    left = 2 * lw.STRIP - 4 * teeth
+    right = 2 * lw.STRIP + 4 * teeth - 1
+    canvas.rect(left, 0, right, 0)
+    for row in range(1, last):
+        cut = min(row, teeth)
+        for j in range(cut):
+            canvas.rect(left + 4 * j, row, left + 4 * j + 1, row)
+            if j % 2 == 0 or row < split:
+                canvas.rect(right - 4 * j - 1, row, right - 4 * j, row)
+        if left + 4 * cut <= right - 4 * cut:
+            canvas.rect(left + 4 * cut, row, right - 4 * cut, row)
+    for i, j in enumerate(range(1, teeth, 2)):
+        column = right - 4 * j - 1
+        canvas.rect(column, split + 2 + i // lw.LABEL_QUEUE, column + 1, last - 1 - i % 5)
+    for k in (0, lw.LANES - 1):
+        for i in range(bars):
+            column = k * lw.STRIP + 40 + 16 * i
+            canvas.rect(column, i // lw.LABEL_QUEUE, column + 2, teeth - 4 + (i * 5) % 11)
+    return canvas.runs()
+
+
 def make_workload():
     b = Bench("workload", seed=11)
     lines = 160
@@ -620,6 +656,9 @@ def make_workload():
     rows = canvas.runs()
     for i, runs in enumerate(rows):
         b.line(runs, gaps=(i % 3 == 1), trigger=(i == 0))
+
+    # model counterexamples, forwarding in the bank and no grant in the write cycle
+    b.lines(rhythm_rows())
     tail(b)
     b.finish_program()
     build_expected(b)
@@ -747,6 +786,42 @@ def shapes_canvas():
             c.rect(base - 30, 6, base - 1, 6)
             c.rect(base, 8, base + 12, 8)
     segment(12, stale)
+
+    def crossings(c):
+        # model counterexample, tag check at retirement: an object whose
+        # previous run ends at a strip's last column goes on only in the next
+        # strip, so its previous run is a retire candidate at the settle
+        for seam in range(1, lw.LANES):
+            base = seam * lw.STRIP
+            c.rect(base - 40, 0, base - 1, 5)
+            c.rect(base, 6, base + 40, 11)
+            c.rect(base, 14, base + 40, 19)
+            c.rect(base - 40, 20, base - 1, 25)
+    segment(28, crossings)
+
+    def recycle(c):
+        # model counterexample, free at the following settle: specks run the
+        # label counter out, then objects that start on both sides of each
+        # seam in one row are joined at its settle, and the rows after it
+        # take new labels from the free list
+        for row in range(64):
+            for k in range(lw.LANES):
+                for j in range(lw.LABEL_QUEUE):
+                    column = k * lw.STRIP + 30 + 90 * j + 45 * (row % 2)
+                    c.rect(column, row, column, row)
+        for seam in range(1, lw.LANES):
+            base = seam * lw.STRIP
+            c.rect(base - 60, 66, base + 59, 72)
+        for row in range(67, 77):
+            for k in range(lw.LANES):
+                base = k * lw.STRIP
+                for j in range(6):
+                    column = base + 100 + 40 * j + 20 * (row % 2)
+                    c.rect(column, row, column, row)
+                if row % 2:
+                    column = base + 400 + 12 * (row - 67)
+                    c.rect(column, row, column + 1, row + 1)
+    segment(80, recycle, lw.Settings(2, True, True))
     return segments
 
 
@@ -824,6 +899,56 @@ def drained_rows(bar=700, join=676):
     return canvas.runs(), len(range(join, bar - 16, 4))
 
 
+def chain_rows(bars=16, specks=3):
+    """Rows in which a flush leaves a chain of three labels across seam 1.
+
+    Lane 0 starts specks and two objects in row 3, and lane 1 starts one that
+    the seam joins to lane 0's second. Bars in rows 0 and 1 drain both lanes'
+    label queues together, so that the refills interleave, and the specks
+    take the labels of lane 0's queue that come before lane 1's first, so
+    that lane 1's label falls between the two objects' labels. In row 4 the
+    first run of lane 0 queues one union fewer than the union queue holds,
+    the second run joins both of lane 0's objects and fills it, and the third
+    run must find its root through the chain that the flush leaves.
+    """
+    canvas = Canvas(5)
+    for i in range(bars):
+        column = 20 + 12 * i
+        canvas.rect(column, i // lw.LABEL_QUEUE, column + 2, 3)
+        column = lw.STRIP + 200 + 12 * i
+        canvas.rect(column, i // lw.LABEL_QUEUE, column + 2, 1)
+    canvas.rect(lw.STRIP + 198, 2, lw.STRIP + 200 + 12 * (bars - 1) + 4, 3)
+    for i in range(specks):
+        column = 290 - 20 * specks + 20 * i
+        canvas.rect(column, 3, column + 1, 3)
+    canvas.rect(300, 3, 320, 3)
+    canvas.rect(700, 3, lw.STRIP + 32, 3)
+    canvas.rect(18, 4, 20 + 12 * (bars - 1) + 4, 4)
+    canvas.rect(300, 4, 705, 4)
+    canvas.rect(715, 4, 740, 4)
+    return canvas.runs()
+
+
+def held_rows(bars=32):
+    """Runs in strip 2 that each join two roots while the other lanes are done.
+
+    The sixteenth bridge fills the union queue, so the flush starts while
+    three lanes have finished their row.
+    """
+    canvas = Canvas(8)
+    base = 2 * lw.STRIP + 100
+    for i in range(bars):
+        column = base + 10 * i
+        canvas.rect(column, i // lw.LABEL_QUEUE, column + 2, 5)
+    for pair in range(bars // 2):
+        canvas.rect(base + 20 * pair, 6, base + 20 * pair + 12, 6)
+    canvas.rect(base, 7, base + 10 * (bars - 1) + 2, 7)
+    for k in (0, 1, 3):
+        column = k * lw.STRIP + 200
+        canvas.rect(column, 4, column + 4, 7)
+    return canvas.runs()
+
+
 def bit_nine_rows(pairs=4, per_row=32):
     """Bars in strip 0 whose labels differ only in bit 9, then one run across them.
 
@@ -860,6 +985,12 @@ def make_dense():
     # the second leg of a loop finds its root in the lane's cache while the
     # first leg's accumulate may still wait at the bank behind the other lanes
     b.lines(loop_rows())
+    b.blank(3)
+
+    # model counterexamples, find follows the whole chain and a finished lane counts as held
+    b.lines(chain_rows())
+    b.blank(3)
+    b.lines(held_rows())
     b.blank(3)
 
     # design review DR-3, speck line
