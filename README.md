@@ -59,7 +59,8 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the test command: function checks, the lane flow to global placement, early checks and the floorplan check |
 | `make bench` | every bench run under Verilator |
 | `make latency` | the bank-latency simulation |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI, about 4 minutes) |
+| `make fourstate` | four-state reset simulation in Icarus |
 | `make lane-place lane-abstract` | the lane through placement and its views |
 | `make top-synth top-place` | the chip through placement |
 | `make pictures` | layout pictures of both levels |
@@ -76,7 +77,17 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   not implemented yet.
 - The lane takes about 12 cycles for a run that continues an object, against
   the 6 of the plan. The sorter workload still takes 215 cycles a line.
-- Mutants: the chip catches 26 of 30 over all modules and 14 of 20 in control
-  logic; the lane level catches 21 of 30 over all (at least 26 needed).
-- Clock trees, routing, GDS, the full sign-off and the own scripts of the
-  sign-off set have not been run.
+- Mutants: the chip passes (26 of 30 over all modules). The lane level catches
+  24 of 30 (at least 26 needed), and its six survivors change no port in any
+  run traced side by side.
+- The chip's detailed route stopped at 25,985 markers on Metal2 over the
+  densely placed cross (run chip-1). The chip has no GDS, seal ring, fill or
+  sign-off run yet, and must be synthesized again after the reset change to
+  the descriptor clock gate.
+- Of the project's own checks, the four-state reset simulation
+  (`make fourstate`), the bank-latency simulation on the RTL and the floorplan
+  check run. The scan shift simulation, flat timing across the levels and the
+  netlist runs of the latency bench are still to be written.
+- Weaknesses found and not fixed: descriptor bursts after a dropped line
+  overflow the 8-entry queue (DR-18), and a whole-strip run misses one top
+  point across two seams (DR-19).
