@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later from the same documents.
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second time later from the same documents. Faults found while the
+design was built are added at the end.
 Each finding below was worked as a concrete case. The fix is in the
 specification (:doc:`plan`, :doc:`interface`), and the last column names the
 test or run that covers it. Bench runs are named by their ``+test=`` argument.
