@@ -1,5 +1,5 @@
 name,figure,value
-lw_lane,bench_line_cycles,215
+lw_lane,bench_line_cycles,248
 lw_lane,cell_area_um2,124758
 lw_lane,core_area_um2,338121
 lw_lane,die_area_um2,354263
