@@ -20,7 +20,7 @@ still to come.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 8.70 ns, slow corner with 5% OCV | placed with scan: lane WNS +0.049 ns, chip WNS +0.060 ns | trial-1, 3d7bdef; trial-2, 456a2b9 |
-| Line time | at most 864 cycles a line on sorter images | 215 cycles (bench workload) | signoff bench, ea10f23 |
+| Line time | at most 864 cycles a line on sorter images | 248 cycles (bench workload, which includes a comb that loads one bank) | signoff bench, see runs/signoff.csv |
 | Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every requester and bank (RTL) | make latency, 7827242 |
 | Utilization | 50% | 50.5% at the floorplan and 54.5% placed, counted flat | trial-2, 456a2b9 |
 | Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
@@ -76,7 +76,7 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - The chip is twice the planned cell count. `LANES` is 4, and three lanes are
   not implemented yet.
 - The lane takes about 12 cycles for a run that continues an object, against
-  the 6 of the plan. The sorter workload still takes 215 cycles a line.
+  the 6 of the plan. The bench workload takes 248 cycles a line.
 - Mutants: the chip passes (26 of 30 over all modules). The lane level catches
   24 of 30 (at least 26 needed), and its six survivors change no port in any
   run traced side by side.
