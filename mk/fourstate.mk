@@ -30,7 +30,7 @@ FOURSTATE_FLAGS := -g2012 -gsupported-assertions -DFUNCTIONAL -s fourstate_tb
 # bwmuxmap because write_verilog has no form for the $bwmux cells that read_slang makes
 $(FOURSTATE_DIR)/%.v: rtl/%.sv rtl/lw_pkg.sv
 	@mkdir -p $(@D)
-	yosys -m slang -q -l $(FOURSTATE_DIR)/$*.yosys.log \
+	yosys -q -l $(FOURSTATE_DIR)/$*.yosys.log \
 		-p "read_slang --threads 1 --top $* rtl/lw_pkg.sv $<; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 
 # compile, one image per define set
