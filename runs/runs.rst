@@ -69,3 +69,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 25,985 at stop
      - not measured
+   * - ci-1
+     - d8ec422
+     - ludwigite
+     - placement, scan stitched (clean checkout)
+     - +0.144
+     - 0
+     - -0.460
+     - not routed
+     - not run
+     - 786,493

@@ -1,0 +1,26 @@
+ci-1: clean checkout through the CI steps
+=========================================
+
+``.ci/run`` ran in a fresh clone at commit d8ec422 with an empty ``HOME``,
+and rebuilt everything it needs from committed files: the lane through
+routing and its views, the chip's synthesis and placement with scan. It took
+22 minutes and ended::
+
+    ci: 8 passed, 0 failed
+
+Its databases repeat the earlier runs' results from the committed scripts,
+and the chip now carries the reset change to the descriptor clock gate.
+
+=======================  ==================  =====================
+Figure                   Earlier run         ci-1
+=======================  ==================  =====================
+lane final setup, slow   +0.295 ns (lane-1)  +0.295 ns
+lane final hold, fast    +0.025 ns (lane-1)  +0.025 ns
+chip synthesis cells     37,676 (trial-1)    37,665
+chip placed setup        +0.060 ns (trial-2) +0.144 ns
+chip placed utilization  54.5% flat          54.0% flat
+=======================  ==================  =====================
+
+The chip's function check passed the mutant bar (26 of 30 over all modules),
+the lane's stood open at 24 of 30 as listed, and both early checks and the
+floorplan check passed, with chains of 1,350 and 1,351 flip-flops.
