@@ -37,6 +37,7 @@ step "chip synthesis and lane views" make top-synth lane-abstract THREADS=12
 step "chip early" verdict build/ci/chip_early.log signoff run signoff/ludwigite.toml --early build/ludwigite/1_synth.v
 step "floorplan targets" make check-floorplan THREADS=12
 step "four-state reset" make fourstate fourstate-bad
+step "lane scan shift" make scanshift scanshift-bad
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do

@@ -13,6 +13,7 @@ signoff run signoff/ludwigite.toml -j "$threads" || status=1
 
 make latency || status=1
 make fourstate fourstate-bad || status=1
+make scanshift scanshift-bad || status=1
 make check-floorplan THREADS="$threads" || status=1
 
 exit $status
