@@ -61,6 +61,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make latency` | the bank-latency simulation |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
 | `make fourstate` | four-state reset simulation in Icarus |
+| `make scanshift` | scan shift through the lane's chain on its final netlist |
 | `make lane-place lane-abstract` | the lane through placement and its views |
 | `make top-synth top-place` | the chip through placement |
 | `make pictures` | layout pictures of both levels |
@@ -85,9 +86,11 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   sign-off run yet, and must be synthesized again after the reset change to
   the descriptor clock gate.
 - Of the project's own checks, the four-state reset simulation
-  (`make fourstate`), the bank-latency simulation on the RTL and the floorplan
-  check run. The scan shift simulation, flat timing across the levels and the
-  netlist runs of the latency bench are still to be written.
+  (`make fourstate`), the lane's scan shift simulation on its final netlist
+  (`make scanshift`), the bank-latency simulation on the RTL and the floorplan
+  check run, each with a bad input that it is seen to reject. The chip's scan
+  shift simulation, flat timing across the levels and the netlist run of the
+  latency bench are still to be written.
 - Weaknesses found and not fixed: descriptor bursts after a dropped line
   overflow the 8-entry queue (DR-18), and a whole-strip run misses one top
   point across two seams (DR-19).
