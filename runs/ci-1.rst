@@ -24,3 +24,6 @@ chip placed utilization  54.5% flat          54.0% flat
 The chip's function check passed the mutant bar (26 of 30 over all modules),
 the lane's stood open at 24 of 30 as listed, and both early checks and the
 floorplan check passed, with chains of 1,350 and 1,351 flip-flops.
+
+A second clean run at commit 7ee55f7, with the lane's scan shift simulation added
+as a step, ended ``ci: 9 passed, 0 failed`` in 21 minutes.
