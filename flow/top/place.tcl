@@ -50,7 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # global placement
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+# Two sites of padding a side spread the hub and the arms to about 43% of
+# their area. At one site the cross was packed to 55 to 60%, and detailed
+# routing of Metal2 did not converge over it. Legalization keeps one site.
+set_placement_padding -global -left 1 -right 1
+global_placement -density 0.60 -timing_driven -pad_left 2 -pad_right 2
 
 # scan chains
 source flow/top/scan.tcl

@@ -10,7 +10,7 @@ set start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "globa
 if {$start eq "detail"} {
     read_db $out/6_grt.odb
 } else {
-    read_db $out/5_cts.odb
+    read_db $out/5_3_hold.odb
 }
 define_corners slow fast
 foreach {corner cells sram io} {
@@ -232,4 +232,5 @@ write_verilog $out/6_final.v
 # final reports
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $out/6_final.spef
 timing_reports 6_final
