@@ -514,7 +514,9 @@ clocked by ``clk_core`` at 25 MHz, ``scan_en`` is a timed input, and eight
 chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k (0 to 3)
 passes through lane k's own chain, and chains 4 to 7 hold top flip-flops only,
 balanced within 10%. Lanes and banks each have a clock gate with a test enable.
-A lane's port registers are on its ungated clock, and its gate also opens for a
+In shift the reset synchronizers' stages are reset from ``rst_n`` alone,
+because the soft reset bits are scan flip-flops, and ``spi_cs_n`` must be held
+low, because it clears the SPI frame registers while high. A lane's port registers are on its ungated clock, and its gate also opens for a
 valid transfer on ``mask_``, ``row_`` or ``lbl_``.
 
 Floorplan

@@ -243,11 +243,14 @@ set_false_path -hold -to [get_ports {desc_valid desc_data[*]}]
 set_false_path -hold -from [get_ports desc_ready]
 set_false_path -setup -from [get_ports desc_ready]
 
-# timing repair
-# Paths read about 0.6 ns slower on global routes than on placement, so setup
-# is repaired with margin. scan_en is released during repair so that the
-# chains' shift paths get their hold buffers too.
+# electrical and timing repair
+# Electrical repair keeps a fifth of each limit in hand for the detours that
+# global routes take around the lanes, since a repair on global routes took
+# over 40 minutes here. Paths read about 0.6 ns slower on global routes than
+# on placement, so setup is repaired with margin. scan_en is released during
+# repair so that the chains' shift paths get their hold buffers too.
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]

@@ -59,6 +59,63 @@ global_placement -density 0.60 -timing_driven -pad_left 2 -pad_right 2
 # scan chains
 source flow/top/scan.tcl
 
+# constant inverters
+# Synthesis keeps the units apart, so a constant that enters one through a
+# port reaches its gates through an inverter or a buffer. Repair skips such a
+# net as constant, and one of them spread over 1.7 mm with 5 ns of slew.
+# Each becomes a tie cell, which the tie repair below copies beside every load.
+set ties {sg13g2_tielo 0 sg13g2_tiehi 1}
+set replaced 1
+set constant_gates 0
+while {$replaced} {
+    set replaced 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            lappend gates $inst Y
+        } elseif {[string match sg13g2_buf_* $master]} {
+            lappend gates $inst X
+        }
+    }
+    foreach {inst output} $gates {
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm $output] getNet]
+        if {$input_net eq "NULL" || $output_net eq "NULL"} {
+            continue
+        }
+        set value ""
+        foreach iterm [$input_net getITerms] {
+            set driver [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] && [dict exists $ties [$driver getName]]} {
+                set value [dict get $ties [$driver getName]]
+            }
+        }
+        if {$value eq ""} {
+            continue
+        }
+        if {$output eq "Y"} {
+            set value [expr {!$value}]
+        }
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        odb::dbInst_destroy $inst
+        set tie [odb::dbInst_create $block [$db findMaster [lindex {sg13g2_tielo sg13g2_tiehi} $value]] ${name}_tie]
+        [$tie findITerm [lindex {L_LO L_HI} $value]] connect $output_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+
+        # a tie left with no load goes too
+        if {[llength [$input_net getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$input_net getITerms] 0] getInst]
+            odb::dbNet_destroy $input_net
+        }
+        incr constant_gates
+        set replaced 1
+    }
+}
+puts "constant inverters and buffers replaced by ties: $constant_gates"
+
 # tie cells
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO

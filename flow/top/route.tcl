@@ -174,16 +174,9 @@ if {$start ne "detail"} {
     repair_antennas sg13g2_antennanp -iterations 5
     check_placement -verbose
 
-    # electrical repair on global routes
-    # Placement estimates miss the long routes from the hub to the banks and
-    # from the banks to the lanes, where single drivers reached 4.9 ns of slew
-    # and an SRAM data pin 2.9 ns. Those wires are buffered here.
-    estimate_parasitics -global_routing
-    timing_reports 6_grt_before_repair
-    repair_design -slew_margin 10 -cap_margin 10
-
     # timing repair on global routes
     estimate_parasitics -global_routing
+    timing_reports 6_grt_before_repair
     unset_case_analysis [get_ports scan_en]
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 20
