@@ -47,7 +47,8 @@
   "bench": {
     "top": "ludwigite_tb",
     "files": [
-      "tb/ludwigite_tb.sv"
+      "tb/ludwigite_tb.sv",
+      "tb/lw_lane_checks.sv"
     ],
     "inc": [
       "tb"

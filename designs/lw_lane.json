@@ -37,7 +37,8 @@
       "rtl/lw_core.sv",
       "rtl/lw_monitor.sv",
       "rtl/ludwigite.sv",
-      "tb/ludwigite_tb.sv"
+      "tb/ludwigite_tb.sv",
+      "tb/lw_lane_checks.sv"
     ],
     "inc": [
       "tb"
