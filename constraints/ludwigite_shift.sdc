@@ -31,8 +31,14 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# descriptor handshake
+# The tester holds desc_ready high while the chains shift and capture. Its func
+# paths have about 3 ns to spare after the forwarded clock's pad, which the
+# delay cells for a shift hold check from the pad would take.
+set_case_analysis 1 [get_ports desc_ready]
+
 # scan ports
-set inputs [get_ports {scan_en rst_n cam_valid cam_line_start cam_data[*] desc_ready spi_cs_n spi_mosi}]
+set inputs [get_ports {scan_en rst_n cam_valid cam_line_start cam_data[*] spi_cs_n spi_mosi}]
 set_input_delay -clock clk_core -max 10.0 $inputs
 set_input_delay -clock clk_core -min 0.0 $inputs
 set outputs [get_ports {desc_valid desc_data[*] spi_miso}]

@@ -112,6 +112,7 @@ status, irq                        20 ns max delay         10 pF        none
 Board drivers are no stronger than ``sg13g2_buf_4`` and every output carries
 10 pF. In shift mode the scan inputs and ``scan_en`` settle 10 ns after the
 shift clock edge and the scan outputs are sampled 10 ns before the next one.
+``spi_cs_n`` is held low, and ``desc_ready`` and ``rst_n`` high, while the chains shift and capture.
 
 Registers
 ---------
@@ -279,4 +280,7 @@ Columns in events are chip columns. A phase begins with ``row_start`` and ends
 when ``row_done`` is high. The engine may then raise ``row_cand``, after which
 the lane sends its CAND events and raises ``row_cand_done``. TOP and BOTTOM
 events are never stalled. During a phase, ``row_hold`` asks the lane to stop,
-and ``row_held`` answers it.
+and ``row_held`` answers it. The lane raises ``row_held`` only when it offers
+no request and has no read outstanding, and ``req_valid`` stays 0 in every
+cycle in which ``row_held`` is 1. While ``req_valid`` is 0, ``req_op``,
+``req_label`` and ``req_payload`` are 0.

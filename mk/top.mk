@@ -2,13 +2,13 @@ TOP := build/ludwigite
 TOP_LANE := build/lw_lane
 TOP_ENV = OUT=$(TOP) NETLIST=$(TOP)/1_synth.v LANE_VIEWS=$(TOP_LANE) THREADS=$(THREADS)
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-hold top-grt top-route top-pads FORCE
+.PHONY: top-floorplan top-pdn top-place top-cts top-corners top-grt top-route top-pads FORCE
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
-top-hold: $(TOP)/5_3_hold.odb
+top-corners: $(TOP)/5_4_corners.odb
 top-grt: $(TOP)/6_grt.odb
 top-route: $(TOP)/6_route.odb
 top-pads: doc/pads.rst
@@ -65,27 +65,36 @@ $(TOP)/stamps/cts: $(TOP)/4_place.odb $(TOP_LANE)/lw_lane_slow_1p08V_125C.lib FO
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts
 	$(call top_stage,5_cts,env $(TOP_ENV) openroad -no_init -exit flow/top/cts.tcl)
 
-# hold at the fast corner alone, one mode a session
-$(TOP)/stamps/hold_func: $(TOP)/5_cts.odb FORCE
-	$(call top_stamp,flow/top/hold.tcl constraints/ludwigite_func.sdc $(TOP)/5_cts.odb \
+# one corner at a time: setup of the descriptor paths at the slow corner in
+# func, then hold at the fast corner in func and in shift
+$(TOP)/stamps/setup_func: $(TOP)/5_cts.odb FORCE
+	$(call top_stamp,flow/top/one_corner.tcl constraints/ludwigite_func.sdc $(TOP)/5_cts.odb \
+		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib)
+
+$(TOP)/5_2_setup_func.odb: $(TOP)/stamps/setup_func
+	$(call top_stage,5_2_setup_func,env $(TOP_ENV) MODE=func CORNER=slow SOURCE_DB=5_cts.odb \
+		TARGET_DB=5_2_setup_func.odb openroad -no_init -exit flow/top/one_corner.tcl)
+
+$(TOP)/stamps/hold_func: $(TOP)/5_2_setup_func.odb FORCE
+	$(call top_stamp,flow/top/one_corner.tcl constraints/ludwigite_func.sdc $(TOP)/5_2_setup_func.odb \
 		$(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
 
-$(TOP)/5_2_hold_func.odb: $(TOP)/stamps/hold_func
-	$(call top_stage,5_2_hold_func,env $(TOP_ENV) MODE=func SOURCE_DB=5_cts.odb TARGET_DB=5_2_hold_func.odb \
-		openroad -no_init -exit flow/top/hold.tcl)
+$(TOP)/5_3_hold_func.odb: $(TOP)/stamps/hold_func
+	$(call top_stage,5_3_hold_func,env $(TOP_ENV) MODE=func CORNER=fast SOURCE_DB=5_2_setup_func.odb \
+		TARGET_DB=5_3_hold_func.odb openroad -no_init -exit flow/top/one_corner.tcl)
 
-$(TOP)/stamps/hold_shift: $(TOP)/5_2_hold_func.odb FORCE
-	$(call top_stamp,flow/top/hold.tcl constraints/ludwigite_shift.sdc $(TOP)/5_2_hold_func.odb)
+$(TOP)/stamps/hold_shift: $(TOP)/5_3_hold_func.odb FORCE
+	$(call top_stamp,flow/top/one_corner.tcl constraints/ludwigite_shift.sdc $(TOP)/5_3_hold_func.odb)
 
-$(TOP)/5_3_hold.odb: $(TOP)/stamps/hold_shift
-	$(call top_stage,5_3_hold_shift,env $(TOP_ENV) MODE=shift SOURCE_DB=5_2_hold_func.odb TARGET_DB=5_3_hold.odb \
-		openroad -no_init -exit flow/top/hold.tcl)
+$(TOP)/5_4_corners.odb: $(TOP)/stamps/hold_shift
+	$(call top_stage,5_4_hold_shift,env $(TOP_ENV) MODE=shift CORNER=fast SOURCE_DB=5_3_hold_func.odb \
+		TARGET_DB=5_4_corners.odb openroad -no_init -exit flow/top/one_corner.tcl)
 
 # routing and fill
 # top-grt stops at global routing, for judging congestion and timing, and the
 # detailed route starts from its database.
-$(TOP)/stamps/grt: $(TOP)/5_3_hold.odb FORCE
-	$(call top_stamp,flow/top/route.tcl constraints/ludwigite_func.sdc $(TOP)/5_3_hold.odb \
+$(TOP)/stamps/grt: $(TOP)/5_4_corners.odb FORCE
+	$(call top_stamp,flow/top/route.tcl constraints/ludwigite_func.sdc $(TOP)/5_4_corners.odb \
 		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
 
 $(TOP)/6_grt.odb: $(TOP)/stamps/grt
@@ -100,9 +109,9 @@ $(TOP)/6_route.odb: $(TOP)/stamps/route
 $(TOP)/6_final.odb: $(TOP)/6_route.odb
 	@test -f $@
 
-# pad list
-$(TOP)/stamps/pads: $(TOP)/2_floorplan.odb FORCE
-	$(call top_stamp,scripts/pad_list.py $(TOP)/2_floorplan.odb)
+# pad list, read from the routed layout
+$(TOP)/stamps/pads: $(TOP)/6_final.odb FORCE
+	$(call top_stamp,scripts/pad_list.py $(TOP)/6_final.odb)
 
 doc/pads.rst: $(TOP)/stamps/pads
-	$(call top_stage,pad_list,openroad -python -exit scripts/pad_list.py $(TOP)/2_floorplan.odb $@)
+	$(call top_stage,pad_list,openroad -python -exit scripts/pad_list.py $(TOP)/6_final.odb $@)

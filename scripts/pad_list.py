@@ -1,4 +1,4 @@
-"""Write the pad list in bonding order from the floorplan database."""
+"""Write the pad list in bonding order from the chip database."""
 
 import sys
 

@@ -46,7 +46,7 @@ lib = { slow = "views/lw_monitor_slow_1p08V_125C.lib", typical = "views/lw_monit
 model = ["tb/lw_monitor_model.sv"]
 
 [[timing.port]]
-name = ["cam_valid", "cam_line_start", "desc_ready", "spi_cs_n", "spi_mosi", "rst_n"]
+name = ["cam_valid", "cam_line_start", "spi_cs_n", "spi_mosi", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
@@ -54,6 +54,10 @@ input_ns = [0.0, 10.0]
 name = ["desc_valid", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["pad_desc_clk/pad", "pad_desc_valid/pad", "pad_desc_data_*/pad", "pad_spi_miso/pad", "pad_status/pad", "pad_irq/pad", "pad_mon_out/pad"]
+reason = "the output pads drive the specification's 10 pF board load, above the pad cell's Liberty limit but inside its delay tables"
 
 [[timing.analog_port]]
 name = ["mon_en", "mon_out"]

@@ -187,10 +187,12 @@ if {$start ne "repair"} {
     # registers.
     set target [expr {[lindex [clock_arrivals [get_pins $lane_pins]] 0] + [lane_insertion $views]}]
     set registers [get_pins $top_registers]
+    # The long-wire repair above can put a buffer between the pad and the
+    # register tree's root, so the root is found by name.
     set root_net NULL
-    foreach iterm [$top_clock getITerms] {
-        if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
-            set root [$iterm getInst]
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_regs_*_clk_core [$inst getName]]} {
+            set root $inst
             set root_net [[$root findITerm X] getNet]
         }
     }

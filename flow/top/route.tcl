@@ -10,7 +10,7 @@ set start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "globa
 if {$start eq "detail"} {
     read_db $out/6_grt.odb
 } else {
-    read_db $out/5_3_hold.odb
+    read_db $out/5_4_corners.odb
 }
 define_corners slow fast
 foreach {corner cells sram io} {
@@ -171,7 +171,7 @@ if {$start ne "detail"} {
     # antenna repair
     # Diodes and their reroutes come ahead of timing repair, so that repair
     # sees the routes that the detailed router will follow.
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     check_placement -verbose
 
     # timing repair on global routes
@@ -195,25 +195,45 @@ if {$start ne "detail"} {
 }
 
 # pad ports
-# Each signal port carries a second pin, a 3 um strip at the foot of its bond
-# pad, and the detailed router takes one pin a port. The strip goes, since
-# the wiring reaches the pad cell and not the port.
+# A signal port has two pins, the bond pad on TopMetal2 and a 3 um strip at
+# the foot of the pad cell on every layer. Signals stay on Metal1 to Metal5,
+# so each port keeps one pin on the strip's Metal5 shape, which the pad cell's
+# own pin covers, and the bond pad joins the net through the pad cell.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
-    set pins [$bterm getBPins]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [llength $pins] < 2} {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set areas {}
-    foreach pin $pins {
-        lappend areas [list [[$pin getBBox] area] $pin]
+    set strip NULL
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set strip [$iterm getBBox]
+        }
     }
-    foreach entry [lrange [lsort -integer -decreasing -index 0 $areas] 1 end] {
-        odb::dbBPin_destroy [lindex $entry 1]
+    if {$strip eq "NULL"} {
+        error "no pad cell on port [$bterm getName]"
     }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $metal5 [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
+    $pin setPlacementStatus FIRM
 }
 
 # detailed route
 detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 0 -verbose 1
+
+# antenna repair on routed wires
+# Global routes and the router's wires differ, so diodes follow the routed
+# layers too, each round with a detailed route of the changed nets.
+set round 0
+while {[check_antennas -report_file $reports/6_route_antenna_$round.txt] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/6_route_drc_$round.rpt -drc_report_iter_step 0 -verbose 1
+    incr round
+}
 check_antennas -report_file $reports/6_route_antenna.txt
 write_db $out/6_route.odb
 
