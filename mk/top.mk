@@ -2,7 +2,7 @@ TOP := build/ludwigite
 TOP_LANE := build/lw_lane
 TOP_ENV = OUT=$(TOP) NETLIST=$(TOP)/1_synth.v LANE_VIEWS=$(TOP_LANE) THREADS=$(THREADS)
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-corners top-grt top-route top-pads FORCE
+.PHONY: top-floorplan top-pdn top-place top-cts top-corners top-grt top-route top-eco top-pads FORCE
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
@@ -109,9 +109,27 @@ $(TOP)/6_route.odb: $(TOP)/stamps/route
 $(TOP)/6_final.odb: $(TOP)/6_route.odb
 	@test -f $@
 
+# engineering change rounds on the routed chip, one mode and corner each:
+# setup and slew at the slow corner, then hold at the fast corner in func
+# and in shift
+define eco_round
+$(TOP)/stamps/$(1): $(TOP)/$(2) FORCE
+	$$(call top_stamp,flow/top/eco.tcl constraints/ludwigite_$(3).sdc $(TOP)/$(2))
+
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	$$(call top_stage,$(1),env $(TOP_ENV) MODE=$(3) CORNER=$(4) STAGE=$(1) SOURCE_DB=$(2) \
+		TARGET_DB=$(1).odb $(5) openroad -no_init -exit flow/top/eco.tcl)
+endef
+
+$(eval $(call eco_round,7_1_eco_setup,6_final.odb,func,slow,))
+$(eval $(call eco_round,7_2_eco_hold_func,7_1_eco_setup.odb,func,fast,))
+$(eval $(call eco_round,7_final,7_2_eco_hold_func.odb,shift,fast,FINAL=1))
+
+top-eco: $(TOP)/7_final.odb
+
 # pad list, read from the routed layout
-$(TOP)/stamps/pads: $(TOP)/6_final.odb FORCE
-	$(call top_stamp,scripts/pad_list.py $(TOP)/6_final.odb)
+$(TOP)/stamps/pads: $(TOP)/7_final.odb FORCE
+	$(call top_stamp,scripts/pad_list.py $(TOP)/7_final.odb)
 
 doc/pads.rst: $(TOP)/stamps/pads
-	$(call top_stage,pad_list,openroad -python -exit scripts/pad_list.py $(TOP)/6_final.odb $@)
+	$(call top_stage,pad_list,openroad -python -exit scripts/pad_list.py $(TOP)/7_final.odb $@)

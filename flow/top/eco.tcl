@@ -1,0 +1,137 @@
+set out $::env(OUT)
+set views $::env(LANE_VIEWS)
+set reports $out/reports
+file mkdir $reports
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+
+# design and timing
+# One corner a session, as sign-off times it, so that the divided and the
+# forwarded descriptor clocks carry their own corner's latency.
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $corner]
+read_db $out/$::env(SOURCE_DB)
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+read_liberty $views/lw_lane_$cells.lib
+read_liberty views/lw_monitor_$cells.lib
+set ::clock_tree_built 1
+read_sdc constraints/ludwigite_$mode.sdc
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# parasitics
+# Sign-off scales the nominal extraction by 1.12 at the slow corner and by
+# 0.88 at the fast one. This session extracts at nominal, so its repair keeps
+# a margin of about that size, and new nets are estimated from the layers.
+define_process_corner -ext_model_index 0 nominal
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $rules
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/${stage}_before_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${stage}_before_hold.txt
+
+# starting state
+# Each net whose pins are resized, moved or new loses its wires, and the
+# router draws it again with the rest left in place.
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# repair
+if {$corner eq "slow"} {
+    set test_controls [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$mode eq "func"} {
+        set_case_analysis 0 $test_controls
+    } else {
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+} else {
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0 -max_buffer_percent 5
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+}
+puts "eco: $changed wires removed"
+global_route -end_incremental
+
+# routing and fill
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+if {[check_antennas -report_file $reports/${stage}_antenna_0.txt]} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+}
+check_antennas -report_file $reports/${stage}_antenna.txt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# reports
+extract_parasitics -ext_model_file $rules
+set handle [open $reports/${stage}_summary.txt w]
+puts $handle [format "%-24s%.3f ns before, %.3f ns after" "$mode $corner setup" $setup_before \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $handle [format "%-24s%.3f ns before, %.3f ns after" "$mode $corner hold" $hold_before \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle "slew violations         [sta::max_slew_violation_count]"
+puts $handle "instances               [llength [$block getInsts]]"
+close $handle
+puts [exec cat $reports/${stage}_summary.txt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/${stage}_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${stage}_hold.txt
+
+write_db $out/$::env(TARGET_DB)
+
+# hand-off views
+# The last round writes the chip's final views. The database and DEF are
+# written before extraction, which drops the router's patches.
+if {[info exists ::env(FINAL)]} {
+    write_def $out/7_final.def
+    write_verilog $out/7_final.v
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/7_final.spef
+}
