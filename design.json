@@ -47,8 +47,7 @@
   "bench": {
     "top": "ludwigite_tb",
     "files": [
-      "tb/ludwigite_tb.sv",
-      "tb/lw_lane_checks.sv"
+      "tb/ludwigite_tb.sv"
     ],
     "inc": [
       "tb"

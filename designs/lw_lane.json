@@ -37,8 +37,7 @@
       "rtl/lw_core.sv",
       "rtl/lw_monitor.sv",
       "rtl/ludwigite.sv",
-      "tb/ludwigite_tb.sv",
-      "tb/lw_lane_checks.sv"
+      "tb/ludwigite_tb.sv"
     ],
     "inc": [
       "tb"

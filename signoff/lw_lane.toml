@@ -45,6 +45,11 @@ reason = "the lane's scan chain is stitched after placement; scan_out is tied lo
 [power]
 workload = "test=workload"
 
+[[extra_bench]]
+top = "lw_lane_tb"
+files = ["tb/lw_lane_rules.sv", "tb/lw_lane_tb.sv"]
+timescale = "1ns/1ps"
+
 [[timing.port]]
 name = ["req_ready", "evt_ready"]
 modes = ["func"]
