@@ -7,7 +7,7 @@ lw_lane,excepted_endpoints,0
 lw_lane,exceptions,3
 lw_lane,hold_slack_ns,0.023573
 lw_lane,period_ns,8.7
-lw_lane,power_mw,2.39362
+lw_lane,power_mw,2.45609
 lw_lane,setup_slack_ns,0.245382
 lw_lane,synth_cells,5604
 lw_lane,timed_endpoints,6845
