@@ -1,7 +1,7 @@
 FLAT_DIR := build/flat
-FLAT_TOP_NETLIST ?= build/ludwigite/6_final.v
+FLAT_TOP_NETLIST ?= build/ludwigite/7_final.v
 FLAT_LANE_NETLIST ?= build/lw_lane/6_final.v
-FLAT_TOP_SPEF ?= build/ludwigite/6_final.spef
+FLAT_TOP_SPEF ?= build/ludwigite/7_final.spef
 FLAT_LANE_SPEF ?= build/lw_lane/6_final.spef
 FLAT_JOBS ?= 3
 FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \

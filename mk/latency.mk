@@ -19,7 +19,7 @@ latency:
 # the same measurement on the chip netlist, with tb/lw_lane_requester.sv in
 # place of each lane partition
 LATENCY_CHIP_DIR := build/latency_chip
-LATENCY_CHIP_NETLIST ?= build/ludwigite/6_final.v
+LATENCY_CHIP_NETLIST ?= build/ludwigite/7_final.v
 LATENCY_CHIP_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LATENCY_CHIP_TIMEOUT := 300
 

@@ -69,7 +69,7 @@ scanshift-bad: $(SCANSHIFT_DIR)/scan_shift.vvp $(SCANSHIFT_DIR)/cut.vvp $(SCANSH
 
 # chip: eight chains from cam_data to desc_data, lanes inside chains 0 to 3
 SCANSHIFT_CHIP_DIR := build/scanshift_chip
-SCANSHIFT_CHIP_NETLIST ?= build/ludwigite/6_final.v
+SCANSHIFT_CHIP_NETLIST ?= build/ludwigite/7_final.v
 SCANSHIFT_CHIP_LANE ?= $(SCANSHIFT_NETLIST)
 SCANSHIFT_CHIP_TIMEOUT := 600
 

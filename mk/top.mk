@@ -111,10 +111,10 @@ $(TOP)/6_final.odb: $(TOP)/6_route.odb
 
 # engineering change rounds on the routed chip, one mode and corner each:
 # setup and slew at the slow corner, then hold at the fast corner in func
-# and in shift
+# and at both corners in shift
 define eco_round
 $(TOP)/stamps/$(1): $(TOP)/$(2) FORCE
-	$$(call top_stamp,flow/top/eco.tcl constraints/ludwigite_$(3).sdc $(TOP)/$(2))
+	$$(call top_stamp,flow/top/eco.tcl flow/top/extract.tcl constraints/ludwigite_$(3).sdc $(TOP)/$(2))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	$$(call top_stage,$(1),env $(TOP_ENV) MODE=$(3) CORNER=$(4) STAGE=$(1) SOURCE_DB=$(2) \
@@ -123,7 +123,7 @@ endef
 
 $(eval $(call eco_round,7_1_eco_setup,6_final.odb,func,slow,))
 $(eval $(call eco_round,7_2_eco_hold_func,7_1_eco_setup.odb,func,fast,))
-$(eval $(call eco_round,7_final,7_2_eco_hold_func.odb,shift,fast,FINAL=1))
+$(eval $(call eco_round,7_final,7_2_eco_hold_func.odb,shift,both,FINAL=1))
 
 top-eco: $(TOP)/7_final.odb
 

@@ -124,7 +124,7 @@ def main():
         "Pad list",
         "========",
         "",
-        "This list is generated from the floorplan database by ``scripts/pad_list.py``",
+        "This list is generated from the routed chip database by ``scripts/pad_list.py``",
         "and is not edited by hand.",
         "",
         f"The die is {die_x:,.0f} x {die_y:,.0f} um. It has {len(pads)} pads, {supplies} of them supply pads,",

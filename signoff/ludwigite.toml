@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/ludwigite/1_synth.v"
-odb = "build/ludwigite/6_final.odb"
-gds = "build/ludwigite/6_final.gds"
+odb = "build/ludwigite/7_final.odb"
+gds = "build/ludwigite/7_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"

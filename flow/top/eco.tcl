@@ -9,29 +9,59 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 
 # design and timing
-# One corner a session, as sign-off times it, so that the divided and the
-# forwarded descriptor clocks carry their own corner's latency.
-set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $corner]
+# Func is repaired one corner a session, as sign-off times it, so that the
+# divided and the forwarded descriptor clocks carry their own corner's
+# latency. Shift has no divided clock, and its port hold binds at the slow
+# corner as well as the fast one, so its round loads both.
 read_db $out/$::env(SOURCE_DB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io.lib
-read_liberty $views/lw_lane_$cells.lib
-read_liberty views/lw_monitor_$cells.lib
+set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
+define_corners {*}$corners
+foreach name $corners {
+    set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $name]
+    set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $name]
+    set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $name]
+    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $name $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+    read_liberty -corner $name $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+    read_liberty -corner $name $views/lw_lane_$cells.lib
+    read_liberty -corner $name views/lw_monitor_$cells.lib
+}
 set ::clock_tree_built 1
 read_sdc constraints/ludwigite_$mode.sdc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # parasitics
-# Sign-off scales the nominal extraction by 1.12 at the slow corner and by
-# 0.88 at the fast one. This session extracts at nominal, so its repair keeps
-# a margin of about that size, and new nets are estimated from the layers.
-define_process_corner -ext_model_index 0 nominal
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The routed chip is extracted as sign-off extracts it, in a session of its
+# own (flow/top/extract.tcl), and read back through a SPEF whose capacitances
+# carry sign-off's scale (1.12 at the slow corner, 0.88 at the fast one).
+# Nets that repair changes are estimated from the layers until they are
+# routed.
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $rules
+exec env SOURCE_DB=$::env(SOURCE_DB) SPEF=$out/${stage}_nominal.spef \
+    openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract.log 2>@1
+
+proc scaled_spef {source target scale} {
+    set input [open $source]
+    set output [open $target w]
+    set section ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)\s*$} $line -> head value]} {
+            set line $head[format %.6g [expr {$value * $scale}]]
+        } elseif {[regexp {^\*([A-Z_]+)} $line -> keyword]} {
+            set section $keyword
+        } elseif {$section eq "CAP" && [regexp {^(\d+\s.*\s)(\S+)\s*$} $line -> head value]} {
+            set line $head[format %.6g [expr {$value * $scale}]]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+foreach name $corners {
+    set scale [dict get {slow 1.12 fast 0.88} $name]
+    scaled_spef $out/${stage}_nominal.spef $out/${stage}_$name.spef $scale
+    read_spef -corner $name $out/${stage}_$name.spef
+}
 set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
 set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 
@@ -48,6 +78,15 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+proc pin_set {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [pin_set $net]
+    }
+}
 global_route -start_incremental
 
 # repair
@@ -60,9 +99,9 @@ if {$corner eq "slow"} {
     } else {
         set_case_analysis 1 [get_ports test_mode]
     }
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
 } else {
-    repair_timing -hold -hold_margin 0.08 -setup_margin 0 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 5
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
@@ -95,6 +134,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [pin_set $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+
+# The router stops on its own off-grid access to the pins of the SRAMs, the
+# lanes, the monitor and the pad cells (DRT-1010, non-orthogonal wire) when it
+# reads them back, so those nets are routed again.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+}
 puts "eco: $changed wires removed"
 global_route -end_incremental
 
@@ -110,8 +175,21 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# database and views
+# The last round writes the chip's final views.
+write_db $out/$::env(TARGET_DB)
+if {[info exists ::env(FINAL)]} {
+    write_def $out/7_final.def
+    write_verilog $out/7_final.v
+}
+
 # reports
-extract_parasitics -ext_model_file $rules
+exec env SOURCE_DB=$::env(TARGET_DB) SPEF=$out/${stage}_routed.spef \
+    openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract_routed.log 2>@1
+foreach name $corners {
+    scaled_spef $out/${stage}_routed.spef $out/${stage}_$name.spef [dict get {slow 1.12 fast 0.88} $name]
+    read_spef -corner $name $out/${stage}_$name.spef
+}
 set handle [open $reports/${stage}_summary.txt w]
 puts $handle [format "%-24s%.3f ns before, %.3f ns after" "$mode $corner setup" $setup_before \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -123,15 +201,6 @@ close $handle
 puts [exec cat $reports/${stage}_summary.txt]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/${stage}_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${stage}_hold.txt
-
-write_db $out/$::env(TARGET_DB)
-
-# hand-off views
-# The last round writes the chip's final views. The database and DEF are
-# written before extraction, which drops the router's patches.
 if {[info exists ::env(FINAL)]} {
-    write_def $out/7_final.def
-    write_verilog $out/7_final.v
-    extract_parasitics -ext_model_file $rules
-    write_spef $out/7_final.spef
+    file copy -force $out/${stage}_routed.spef $out/7_final.spef
 }
