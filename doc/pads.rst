@@ -1,7 +1,7 @@
 Pad list
 ========
 
-This list is generated from the floorplan database by ``scripts/pad_list.py``
+This list is generated from the routed chip database by ``scripts/pad_list.py``
 and is not edited by hand.
 
 The die is 3,000 x 3,000 um. It has 60 pads, 26 of them supply pads,

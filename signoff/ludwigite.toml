@@ -71,3 +71,55 @@ reason = "scan flip-flops and chain stitching are added after placement; in func
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in shift the test bypass takes rst_n straight to every asynchronous reset, and the tester holds it high while the chains shift and capture"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["cam_data"]
+to = ["u_core.u_cam_in.cam_data_q"]
+reason = "in shift the camera capture registers run on clk_core, against which the shift constraints time cam_data, and they take it only in capture cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cam_in.read_gray", "u_core.u_cam_in.write_gray", "u_core.u_cam_in.read_bin[4]", "u_core.u_cam_in.write_bin[4]", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_cam_reset.stage[1]"]
+reason = "the camera FIFO's Gray pointers (synthesis merges the top bit of each binary count with its Gray count), the SPI request toggles and the camera side's reset state each cross through a two-stage lw_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI frame and holding registers are cleared asynchronously by rst_n, and spi_sclk runs only inside a frame, which starts at least 100 ns after rst_n rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_regs.cfg_cam_reset", "u_core.u_regs.cfg_core_reset"]
+reason = "rst_n and the soft reset bits reach other domains only at the asynchronous resets of reset synchronizers, which release each domain on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cam_in.fifo_word", "u_core.u_spi.hold_data", "u_core.u_spi.hold_addr"]
+reason = "camera FIFO words are read only after the synchronized write pointer shows them written, and the SPI address and data are held still from before the write toggle until the core domain has taken them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_spi.read_data"]
+to = ["u_core.u_spi.spi_miso"]
+reason = "read_data is loaded in the core domain within a few core cycles of the 8th bit, eight spi_sclk periods (800 ns) before the first data bit, and holds still while spi_sclk shifts it out"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_lane*.req_op[2]"]
+reason = "req_op[2] is tied low inside the lane, since its opcodes fit in two bits, so it never changes"
+
+[[crossing]]
+scheme = "other"
+from = ["cam_data"]
+to = ["u_core.u_lane0.scan_in", "u_core.u_lane2.scan_in"]
+reason = "cam_data[0] and cam_data[2] head scan chains 0 and 2, which shift only in shift mode, where both ends run on clk_core; in func scan_en is 0 and the lanes' flip-flops take their D inputs"
