@@ -102,7 +102,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - high
      - East column R270, west column R90, reached by vertical TopMetal1 straps
        through Via4 and TopVia1 stacks.
-     - chip grid, lvs and macros checks; floorplan targets check
+     - chip-3 sign-off: grid 11 of 11 and macros 15 of 15 pass with both
+       columns in place; floorplan targets check
    * - DR-12
      - The hub does not fit a 300 um crossing, and the longest lane-to-bank
        path is 2.0 mm, not 1.3 mm.
@@ -110,7 +111,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - The centre is about 500 um wide and lanes about 580 um square. The
        longest path is stated as 2.0 mm. Measured at the floorplan it is
        2.9 mm (lane 0 to the far end of bank 2), still one registered hop.
-     - chip placement runs trial-1 and trial-2; floorplan note
+     - chip placement runs trial-1 and trial-2; routed lengths and slacks of
+       chip-3 in the floorplan note (longest 3.2 mm, slack 3.5 ns and more)
    * - DR-13
      - One run touches 18 objects. Sixteen unions fill the queue, the engine
        waits for the lane's run boundary, and the lane waits for a queue entry.

@@ -79,3 +79,33 @@ um2. Records are in this folder under the run's name.
      - not routed
      - not run
      - 786,493
+   * - chip-2
+     - 16e7ede
+     - ludwigite
+     - detailed route, sign-off trial (netlist before freeze)
+     - -5.322
+     - -376.6
+     - -0.874
+     - 0
+     - 0 (router)
+     - 862,010
+   * - signoff-1
+     - 2375d1c
+     - lw_lane
+     - full sign-off, SIGNOFF PASS
+     - +0.245
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 124,760
+   * - chip-3
+     - f30f3f2
+     - ludwigite
+     - routed, change rounds, GDS, full sign-off (FAIL)
+     - -1.633
+     - -6.411
+     - met
+     - 0
+     - see record
+     - see record

@@ -69,6 +69,10 @@ def main():
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString("read_sdc constraints/ludwigite_func.sdc")
     if routed:
+        # cut resistances in ohms, as sign-off extracts
+        for layer, ohms in (("Cont", 22.0), ("Via1", 20.0), ("Via2", 20.0), ("Via3", 20.0), ("Via4", 20.0),
+                            ("TopVia1", 4.0), ("TopVia2", 2.2)):
+            design.getTech().getDB().getTech().findLayer(layer).setResistance(ohms)
         design.evalTclString("define_process_corner -ext_model_index 0 nominal")
         design.evalTclString(f"extract_parasitics -ext_model_file {RCX}")
     else:

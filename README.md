@@ -8,27 +8,32 @@ touching grains and nuts apart at their necks, to the ejector controller. It
 is built in IHP SG13G2 with a 115 MHz core, twelve SRAM macros, a 60-pad ring
 and four hardened lane partitions.
 
-<img src="doc/images/ludwigite_place.png" width="320" alt="placed chip">
+<img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
-The design is **not signed off**. The lane is routed to a GDS and its full
-sign-off run is OPEN with every check passing but the mutant bar. The chip has
-reached placement with scan, and its clock tree, routing, GDS and sign-off are
-still to come.
+The design is **not signed off**. The lane signs off: its full run gives
+SIGNOFF PASS (run signoff-1). The chip is routed, filled and sealed, and its
+full sign-off run fails on electrical limits, one group of setup paths, clock
+pin slew, and the equivalence of two lanes' scan inputs (run chip-3). Each miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+a57689b.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.70 ns, slow corner with 5% OCV | placed with scan: lane WNS +0.049 ns, chip WNS +0.060 ns | trial-1, 3d7bdef; trial-2, 456a2b9 |
-| Line time | at most 864 cycles a line on sorter images | 248 cycles (bench workload, which includes a comb that loads one bank) | signoff bench, see runs/signoff.csv |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every requester and bank (RTL) | make latency, 7827242 |
-| Utilization | 50% | 50.5% at the floorplan and 54.5% placed, counted flat | trial-2, 456a2b9 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.245 ns; chip -1.633 ns on 11 scan-head paths from cam_data, all other paths met | signoff-1, 5751d58; chip-3, f30f3f2 |
+| Hold | no negative slack at slow and fast | lane +0.024 ns; chip met in every mode and corner | signoff-1; chip-3 |
+| Flat timing across the levels | no negative slack | func slow -1.689 ns (152 endpoints), every other mode and corner met | chip-3, `make flat-timing` |
+| Line time | at most 864 cycles a line on sorter images | 248 cycles (bench workload) | signoff-1, runs/signoff.csv |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL, and for every lane and bank on the chip's final netlist | `make latency`, `make latency-chip`, chip-3 |
+| Utilization | 50% | 54.0% placed, counted flat with the lanes' cells | chip-3 |
 | Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
-| Setup, hold at slow and fast, extracted | no negative slack | lane: setup +0.245 ns, hold +0.024 ns; chip not routed | lane-1, 2102842 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02% per rail; chip not run | lane-1, 9379c82 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver); chip not run | lane-1, 2102842 |
-| Seal ring, fill | on the chip GDS | not run | |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants 24 of 30 | lane-1, 2102842 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02%; chip VDD 1.07%, VSS 0.34% | signoff-1; chip-3 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver); chip see chip-3 | signoff-1; chip-3 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-3 |
+| Scan | eight chains, balanced within 10% | 1,351 and 1,350 flip-flops, bit for bit on the final netlists | chip-3, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-1, 5751d58 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, see `signoff/pending` | chip-3, f30f3f2 |
 
 ## Layout of the repository
 
@@ -56,41 +61,62 @@ SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, the lane flow to global placement, early checks and the floorplan check |
-| `make bench` | every bench run under Verilator |
-| `make latency` | the bank-latency simulation |
+| `make ci` | the test command: function checks with mutants and coverage, the lane flow to global placement, early checks and the floorplan check |
+| `make bench` | every chip bench run under Verilator |
+| `make lane-bench` | the lane's own bench |
+| `make latency` | the bank-latency simulation on the RTL |
+| `make latency-chip` | the bank-latency simulation on the chip's final netlist |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
 | `make fourstate` | four-state reset simulation in Icarus |
-| `make scanshift` | scan shift through the lane's chain on its final netlist |
-| `make lane-place lane-abstract` | the lane through placement and its views |
-| `make top-synth top-place` | the chip through placement |
+| `make scanshift`, `make scanshift-chip` | scan shift through every chain of the lane's and the chip's final netlists |
+| `make flat-timing`, `make clock-skew` | the chip's final netlist with the lanes' netlists and parasitics in one session per mode and corner |
+| `make lane-abstract` | the lane to GDS and its timing views, one corner a session |
+| `make top-eco top-gds top-pads` | the chip to its routed database, the change rounds, the GDS with seal ring and fill, and the pad list |
 | `make pictures` | layout pictures of both levels |
-| `make signoff` | every level from a clean checkout through sign-off |
+| `make signoff` | every level from a clean checkout through sign-off and the own checks |
+
+Each own check has a target ending in `-bad` that feeds it a bad input and
+passes only when the check rejects it.
 
 `build/` is created by the flow. Results of a long run can be kept elsewhere
 by making `build` a link before the first run.
+
+## RTL freeze
+
+The RTL is frozen at commit a57689b, after the scan shift simulation of the
+chip showed that the reset synchronizers needed a test-mode reset. The core is
+2,298.24 um square and the die 3,000 um square, from 50% utilization at the
+floorplan counted flat (standard cells of the top and the lanes, the SRAMs and
+the monitor, over the core area). After freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
+- Chip timing. Eleven paths from `cam_data` to the first flip-flop of a scan
+  chain miss the camera crossing bound by up to 1.63 ns at the slow corner,
+  because the shift-mode hold repair put delay cells on them. Flat timing,
+  which times the lanes from their own gates, shows the same group at
+  -1.689 ns.
+- Chip electrical limits. Long nets from the hub to the lanes' inputs and to
+  bank 3 exceed the slew and capacitance limits (111 pins at the slow corner),
+  and two clock pins in bank 3 exceed 150 ps of slew at the typical corner.
+  Placement left strings of `buf_1` on these nets that the change round could
+  not rebuild.
+- Chip equivalence. The eastern lanes' `scan_in` pins are stitched after top
+  flip-flops, so they differ from the synthesized netlist, where they take
+  `cam_data[1]` and `cam_data[3]`.
+- Clock skew across the levels. The lanes' port registers are clocked up to
+  0.59 ns after the mean of the registers they talk to (`make clock-skew`).
 - The chip is twice the planned cell count. `LANES` is 4, and three lanes are
-  not implemented yet.
+  not implemented.
+- The lane's mutant bar is met with its own bench, which sign-off does not
+  count at a release, where the figure is 24 of 30.
 - The lane takes about 12 cycles for a run that continues an object, against
   the 6 of the plan. The bench workload takes 248 cycles a line.
-- Mutants: the chip passes (26 of 30 over all modules). The lane level catches
-  24 of 30 (at least 26 needed), and its six survivors change no port in any
-  run traced side by side.
-- The chip's detailed route stopped at 25,985 markers on Metal2 over the
-  densely placed cross (run chip-1). The chip has no GDS, seal ring, fill or
-  sign-off run yet, and must be synthesized again after the reset change to
-  the descriptor clock gate.
-- Of the project's own checks, the four-state reset simulation
-  (`make fourstate`), the lane's scan shift simulation on its final netlist
-  (`make scanshift`), the bank-latency simulation on the RTL and the floorplan
-  check run, each with a bad input that it is seen to reject. The chip's scan
-  shift simulation, flat timing across the levels and the netlist run of the
-  latency bench are still to be written.
 - Weaknesses found and not fixed: descriptor bursts after a dropped line
   overflow the 8-entry queue (DR-18), and a whole-strip run misses one top
   point across two seams (DR-19).
+- The process monitor has no layout. The chip's GDS carries an empty cell in
+  its place, kept free of fill below TopMetal1.
