@@ -27,3 +27,10 @@ floorplan check passed, with chains of 1,350 and 1,351 flip-flops.
 
 A second clean run at commit 7ee55f7, with the lane's scan shift simulation added
 as a step, ended ``ci: 9 passed, 0 failed`` in 21 minutes.
+
+A third clean run at commit 293ba41, with coverage at both levels and the
+lane's own bench among the mutant runs, ended ``ci: 9 passed, 0 failed`` in
+25 minutes, on a machine that was also running the chip's sign-off. The chip
+placed with the same figures as chip-3 (setup -0.233 ns, 54.0% flat), and
+both levels passed coverage and the mutant bars (lane 26 of 30 with its own
+bench, 24 of 30 by the chip bench alone, which is what binds at a release).
