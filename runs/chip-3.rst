@@ -60,8 +60,10 @@ after the run started, and ``--only crossings`` then passed 13 of 13 items
     FAIL  slack        fail setup/func/slow_1p08V_125C: -1.6332 ns (at least 0), cam_data[3] to u_core/u_bank3/read_edge[45]$_DFF_PN0_/SCD; 11 of 14552 endpoints miss
     FAIL  clocks       fail slew/func/typ_1p20V_25C: 207.46 ps (at most 150), u_core/u_bank3/input_payload[95]$_DFF_PN0_/CLK; 2 of 6824 pins over
     FAIL  equiv        fail macros: 2 of 3145 macro inputs differ from the synthesised netlist: u_core.u_lane3/scan_in, u_core.u_lane1/scan_in
+    FAIL  rtl          error registers: 102 of 6999 registers' next states are undecided, with differences elsewhere: u_core.u_fmt.queue[0][52], ...
+                       fail macros: 2 of 3145 macro inputs differ from the RTL: u_core.u_lane3/scan_in, u_core.u_lane1/scan_in
     PASS  design, size, bench, coverage, placement, structure, antenna, parasitics, grid, corners,
-          constrained, sdc, exceptions, macros, gatesim, power, ir, routing
+          constrained, sdc, exceptions, macros, gatesim, power, ir, routing, mutants, lvs (21 of 21)
 
 Static IR drop at the top is 1.07% on VDD and 0.34% on VSS, against the top's
 share of 2%. Hold passes in every mode and corner, and so does setup except
@@ -87,7 +89,9 @@ Diagnosis
 * Equivalence. Chains 1 and 3 run through top flip-flops into the eastern
   lanes, so those lanes' ``scan_in`` differ from the synthesized netlist,
   where they take ``cam_data[1]`` and ``cam_data[3]``. Putting the eastern
-  lanes first on their chains, as the western ones are, restores it.
+  lanes first on their chains, as the western ones are, restores it. The rtl
+  check leaves 102 descriptor queue registers undecided while that
+  difference stands, and says so.
 
 Own checks on the final netlists
 --------------------------------
