@@ -13,7 +13,8 @@ and four hardened lane partitions.
 The design is **not signed off**. The lane signs off: its full run gives
 SIGNOFF PASS (run signoff-1). The chip is routed, filled and sealed, and its
 full sign-off run fails on electrical limits, one group of setup paths, clock
-pin slew, and the equivalence of two lanes' scan inputs (run chip-3). Each miss
+pin slew, the equivalence of two lanes' scan inputs, and DRC markers at the
+bond pads and inside the lanes (run chip-3). Each miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
 a57689b.
 
@@ -29,7 +30,7 @@ a57689b.
 | Utilization | 50% | 54.0% placed, counted flat with the lanes' cells | chip-3 |
 | Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02%; chip VDD 1.07%, VSS 0.34% | signoff-1; chip-3 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver); chip see chip-3 | signoff-1; chip-3 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver); chip LVS clean (21 of 21), DRC 847 pad-rule and 649 minimum-area markers | signoff-1; chip-3 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-3 |
 | Scan | eight chains, balanced within 10% | 1,351 and 1,350 flip-flops, bit for bit on the final netlists | chip-3, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-1, 5751d58 |
@@ -107,6 +108,10 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Chip equivalence. The eastern lanes' `scan_in` pins are stitched after top
   flip-flops, so they differ from the synthesized netlist, where they take
   `cam_data[1]` and `cam_data[3]`.
+- Chip DRC. The kit's recommended pad rules (Pad.fR) mark where the bond pad
+  cells meet the pad cells, and minimum-area rules mark short wires inside the
+  lanes' cells that the lane's own DRC run does not show. The cause of the
+  second is not found yet.
 - Clock skew across the levels. The lanes' port registers are clocked up to
   0.59 ns after the mean of the registers they talk to (`make clock-skew`).
 - The chip is twice the planned cell count. `LANES` is 4, and three lanes are
