@@ -65,8 +65,10 @@ after the run started, and ``--only crossings`` then passed 13 of 13 items
     PASS  design, size, bench, coverage, placement, structure, antenna, parasitics, grid, corners,
           constrained, sdc, exceptions, macros, gatesim, power, ir, routing, mutants, lvs (21 of 21)
 
-DRC, from the decks that had finished when this record was written: front
-end, wells and five of the six extra decks found nothing; the back end found
+DRC, from the decks that had finished when this record was written (the
+kit's density deck was still at its Metal2 fill rules after 70 minutes, so
+density is unchecked by this run): front end, wells and five of the six extra
+decks found nothing; the back end found
 847 markers of the recommended pad rules Pad.fR on Metal2 to TopMetal2, where
 the kit's bond pad cells meet the pad cells; one extra deck found 649
 minimum-area markers (M2.d 606, M3.d 36, M4.d 7), all on wires inside the
