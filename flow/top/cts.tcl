@@ -148,29 +148,63 @@ if {$start ne "repair"} {
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
         -distance_between_buffers 200 -dont_use_dummy_load
 
-    # Each SRAM takes the nearest leaf of its bank with room under the fanout limit.
+    # Each SRAM takes the nearest leaf of its bank with room under the fanout
+    # limit. Where every leaf near it is full, it joins the nearest one and
+    # shares a new buffer with that leaf's register closest to its pin, since
+    # a leaf 500 um away broke the clock slew limit.
+    set split 0
     foreach {iterm registers} $srams {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set best NULL
-        set best_distance 1e12
+        set nearest NULL
+        set nearest_distance 1e12
+        set roomy NULL
+        set roomy_distance 1e12
         foreach register $registers {
             set net [[$register findITerm CLK] getNet]
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [$net getITermCount] > 8} {
+            if {$driver eq "NULL"} {
                 continue
             }
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            if {$distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+            if {[$net getITermCount] <= 8 && $distance < $roomy_distance} {
+                set roomy $net
+                set roomy_distance $distance
             }
         }
-        if {$best eq "NULL"} {
+        if {$nearest eq "NULL"} {
             error "no leaf of its bank for [[$iterm getInst] getName]"
         }
-        $iterm connect $best
-        puts "[[$iterm getInst] getName]: [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um"
+        set name [[$iterm getInst] getName]
+        if {$roomy ne "NULL" && $roomy_distance <= $nearest_distance + [ord::microns_to_dbu 100]} {
+            $iterm connect $roomy
+            puts "$name: [$roomy getName], [format %.0f [ord::dbu_to_microns $roomy_distance]] um"
+            continue
+        }
+        set partner NULL
+        set partner_distance 1e12
+        foreach sink [$nearest getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            lassign [$sink getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $partner_distance} {
+                set partner $sink
+                set partner_distance $distance
+            }
+        }
+        $iterm connect $nearest
+        set partner_name [[$partner getInst] getName]/[[$partner getMTerm] getName]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/A_CLK] [get_pins $partner_name]] \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+            -buffer_name clksram_$split -net_name clksram_net_$split
+        puts "$name: [$nearest getName], [format %.0f [ord::dbu_to_microns $nearest_distance]] um, through clksram_$split with $partner_name"
+        incr split
     }
 
     set_propagated_clock [all_clocks]
@@ -186,7 +220,9 @@ if {$start ne "repair"} {
     # its mean slow arrival is within half a stage of the lanes' port
     # registers.
     set target [expr {[lindex [clock_arrivals [get_pins $lane_pins]] 0] + [lane_insertion $views]}]
-    set registers [get_pins $top_registers]
+    # Names with escaped brackets are looked up one at a time, because a list
+    # of them passed to get_pins at once loses the escapes.
+    set registers [lmap name $top_registers {get_pins $name}]
     # The long-wire repair above can put a buffer between the pad and the
     # register tree's root, so the root is found by name.
     set root_net NULL
@@ -247,12 +283,15 @@ set_false_path -setup -from [get_ports desc_ready]
 
 # electrical and timing repair
 # Electrical repair keeps a fifth of each limit in hand for the detours that
-# global routes take around the lanes, since a repair on global routes took
-# over 40 minutes here. Paths read about 0.6 ns slower on global routes than
-# on placement, so setup is repaired with margin. scan_en is released during
-# repair so that the chains' shift paths get their hold buffers too.
+# global routes take around the lanes. The mask bus runs from the camera
+# capture in the west to the eastern lanes' outer edges, about 3 mm with one
+# buffer, which met the limits on placement estimates and missed them by 2 ns
+# on global routes, so wires over 1 mm get repeaters. Paths read about 0.6 ns
+# slower on global routes than on placement, so setup is repaired with margin.
+# scan_en is released during repair so that the chains' shift paths get their
+# hold buffers too.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]

@@ -24,6 +24,15 @@ read_liberty views/lw_monitor_$cells.lib
 set ::clock_tree_built 1
 read_sdc constraints/ludwigite_$mode.sdc
 
+# chain inputs in func
+# cam_data also reaches the chain heads in func, where the camera crossing
+# bounds it to 8.70 ns after a 4.5 ns input delay. The same bound stands here,
+# so that delay cells for shift hold stay inside the func budget.
+if {$mode eq "shift"} {
+    set_input_delay -clock clk_core -max 4.5 [get_ports {cam_data[*]}]
+    set_max_delay -ignore_clock_latency 8.70 -from [get_ports {cam_data[*]}]
+}
+
 set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
 set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}

@@ -114,19 +114,12 @@ foreach share $shares {
 }
 
 # lanes
-# A lane's scan pins are on its outer edge, so an eastern lane ends its chain
-# and a western lane starts it, with the top flip-flops between the lane and
-# the far side of the core.
-set center [expr {([$core xMin] + [$core xMax]) / 2}]
+# Each lane leads its chain, as in the RTL, where a lane's scan_in is
+# cam_data[k]. An eastern lane then takes a long wire from the west pad, which
+# shift timing allows and which keeps the netlist equal to the RTL at the lane.
 for {set chain 0} {$chain < 4} {incr chain} {
     set lane [$block findInst u_core/u_lane$chain]
-    set order [lindex $chains $chain]
-    if {[[[$lane findITerm scan_in] getBBox] xMin] > $center} {
-        lappend order $lane
-    } else {
-        set order [linsert $order 0 $lane]
-    }
-    lset chains $chain $order
+    lset chains $chain [linsert [lindex $chains $chain] 0 $lane]
 }
 
 # stitching
