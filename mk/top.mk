@@ -110,8 +110,9 @@ $(TOP)/6_final.odb: $(TOP)/6_route.odb
 	@test -f $@
 
 # engineering change rounds on the routed chip, one mode and corner each:
-# setup and slew at the slow corner, then hold at the fast corner in func
-# and at both corners in shift
+# setup and slew at the slow corner, hold at the fast corner in func and at
+# both corners in shift, and setup at the slow corner again on the routes
+# that the hold rounds left
 define eco_round
 $(TOP)/stamps/$(1): $(TOP)/$(2) FORCE
 	$$(call top_stamp,flow/top/eco.tcl flow/top/extract.tcl constraints/ludwigite_$(3).sdc $(TOP)/$(2))
@@ -123,7 +124,8 @@ endef
 
 $(eval $(call eco_round,7_1_eco_setup,6_final.odb,func,slow,))
 $(eval $(call eco_round,7_2_eco_hold_func,7_1_eco_setup.odb,func,fast,))
-$(eval $(call eco_round,7_final,7_2_eco_hold_func.odb,shift,both,FINAL=1))
+$(eval $(call eco_round,7_3_eco_hold_shift,7_2_eco_hold_func.odb,shift,both,))
+$(eval $(call eco_round,7_final,7_3_eco_hold_shift.odb,func,slow,FINAL=1))
 
 top-eco: $(TOP)/7_final.odb
 

@@ -86,6 +86,12 @@ to = ["u_core.u_cam_in.cam_data_q"]
 reason = "in shift the camera capture registers run on clk_core, against which the shift constraints time cam_data, and they take it only in capture cycles"
 
 [[crossing]]
+scheme = "other"
+from = ["cam_data"]
+to = ["u_core.u_lane1.scan_in", "u_core.u_lane3.scan_in"]
+reason = "the eastern lanes' scan_in take cam_data[1] and cam_data[3] only while scan_en shifts its chain on clk_core, against which the shift constraints time cam_data; in func the lane's scan multiplexers select the function path"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_cam_in.read_gray", "u_core.u_cam_in.write_gray", "u_core.u_cam_in.read_bin[4]", "u_core.u_cam_in.write_bin[4]", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_cam_reset.stage[1]"]
 reason = "the camera FIFO's Gray pointers (synthesis merges the top bit of each binary count with its Gray count), the SPI request toggles and the camera side's reset state each cross through a two-stage lw_sync"

@@ -31,11 +31,13 @@ read_sdc constraints/ludwigite_$mode.sdc
 
 # chain inputs in func
 # cam_data also reaches the chain heads in func, where the camera crossing
-# bounds it to 8.70 ns after a 4.5 ns input delay. The same bound stands here,
-# so that delay cells for shift hold stay inside the func budget.
+# bounds it to 8.70 ns after a 4.5 ns input delay. The same bound stands here
+# on the chain heads alone, so that delay cells for shift hold stay inside the
+# func budget. The camera capture registers keep their own budget.
 if {$mode eq "shift"} {
     set_input_delay -clock clk_core -max 4.5 [get_ports {cam_data[*]}]
-    set_max_delay -ignore_clock_latency 8.70 -from [get_ports {cam_data[*]}]
+    set_max_delay -ignore_clock_latency 8.70 -from [get_ports {cam_data[*]}] \
+        -to [concat [get_pins u_core/u_lane*/scan_in] [get_pins -hierarchical */SCD]]
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -102,7 +104,66 @@ global_route -start_incremental
 if {$corner eq "slow"} {
     set test_controls [get_ports {test_mode scan_en}]
     unset_case_analysis $test_controls
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # long nets left over their limits
+    # repair_design gives up on some long nets (RSZ-0075): bank read
+    # registers beside their SRAM whose loads lie toward the hub, and SRAM
+    # inputs fed from logic 300 um and more away. Each group of loads over
+    # the slew limit gets a buf_8 beside it, a buffer driving them is
+    # upsized, and each driver over its capacitance limit gets a buf_8 beside
+    # it that takes its whole net.
+    set violators $reports/${stage}_electrical_violators.txt
+    report_check_types -max_slew -max_capacitance -violators > $violators
+    set slow_loads {}
+    set heavy_drivers {}
+    set handle [open $violators]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]
+                || [string match pad_*/pad $name]} {
+            continue
+        }
+        set violator [get_pins -quiet $name]
+        if {[llength $violator] != 1} {
+            continue
+        }
+        set violator_net [get_full_name [get_nets -of_objects $violator]]
+        if {[get_property $violator direction] eq "output"} {
+            dict set heavy_drivers $violator_net $violator
+        } else {
+            dict lappend slow_loads $violator_net $violator
+        }
+    }
+    close $handle
+    set added 0
+    dict for {net_name loads} $slow_loads {
+        set loads [lsort -unique $loads]
+        set x 0.0
+        set y 0.0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set count [llength $loads]
+        set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match {sg13g2_buf_[124]} [[[$driver getInst] getMaster] getName]]} {
+            replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_8
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+            -buffer_name load_buffer_${stage}_$added -net_name load_net_${stage}_$added
+        incr added
+    }
+    dict for {net_name driver_pin} $heavy_drivers {
+        lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found pin_x pin_y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver_pin] \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+            -buffer_name drive_buffer_${stage}_$added -net_name drive_net_${stage}_$added
+        incr added
+    }
+    puts "eco: $added buffers on nets left over their limits"
+
     if {$mode eq "func"} {
         set_case_analysis 0 $test_controls
     } else {
@@ -110,7 +171,9 @@ if {$corner eq "slow"} {
     }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 } else {
-    repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 5
+    # Each round routes again every net on an SRAM, lane or pad pin, which
+    # moved hold by up to 0.08 ns after repair, so hold keeps 0.15 ns in hand.
+    repair_timing -hold -hold_margin 0.15 -setup_margin 0 -max_buffer_percent 5
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.

@@ -78,7 +78,10 @@ front_end_cell = pattern("activ", box(0, 0, 5.0, 5.0), [
 
 def metal_cells(name, layer):
     # The middle size fits between the supply rails of a run of filler cells.
-    sizes = [(4.2, 4.2, 3.0, 3.0), (3.0, 2.5, 2.0, 1.5), (2.2, 2.2, 1.2, 1.2)]
+    # Squares of 3.0 um left Metal2 and Metal3 at 20.5 to 24.9% in the
+    # lanes' and the hub's 800 um windows, against 25%, so the squares fill
+    # their footprints with 0.6 to 0.8 um between them (0.42 is the rule).
+    sizes = [(4.2, 4.2, 3.4, 3.4), (3.0, 2.5, 2.4, 1.9), (2.2, 2.2, 1.6, 1.6)]
     return [pattern(f"{name}_{index}", box(0, 0, width, height), [
         ((layer, 22), box((width - x) / 2, (height - y) / 2, (width + x) / 2, (height + y) / 2))])
         for index, (width, height, x, y) in enumerate(sizes)]
@@ -94,8 +97,8 @@ def metal_cells(name, layer):
 plan = [("Activ and GatPoly", [front_end_cell], None, 0.0,
          front_end.sized(um(1.0)) + bond_pads.sized(um(11.2)), [(1, 23), (5, 23)])]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50)):
-    plan.append((name, metal_cells(name.lower(), layer), layer, 0.4, bond_pads + memories, [(layer, 23), (160, 0)]))
-plan.append(("Metal5", metal_cells("metal5", 67), 67, 0.4, bond_pads, [(67, 23), (160, 0)]))
+    plan.append((name, metal_cells(name.lower(), layer), layer, 0.3, bond_pads + memories, [(layer, 23), (160, 0)]))
+plan.append(("Metal5", metal_cells("metal5", 67), 67, 0.3, bond_pads, [(67, 23), (160, 0)]))
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     cells = [pattern(name.lower(), box(0, 0, 8.1, 13.1), [((layer, 22), box(1.55, 1.55, 6.55, 11.55))])]
     plan.append((name, cells, layer, 1.5, bond_pads, [(layer, 23), (160, 0)]))
