@@ -1,4 +1,8 @@
-BENCH_DIR := build/bench
+# LANES=3 builds the three-lane chip, which reads its own cases
+LANES ?= 4
+BENCH_DIR := build/bench$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
+BENCH_CASES_DIR := tests/cases$(if $(filter-out 4,$(LANES)),/lanes$(LANES))
+BENCH_DEFINES := $(if $(filter-out 4,$(LANES)),-DLW_LANES=$(LANES))
 BENCH_RUNS := workload shapes dense labels stall resets spi
 BENCH_PERIOD ?= 8.70
 BENCH_THREADS ?= 2
@@ -10,18 +14,19 @@ BENCH_MODELS ?= $(BENCH_LIB)/sg13g2_io/verilog/sg13g2_io.v \
 	$(BENCH_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(BENCH_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(BENCH_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(BENCH_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
 	$(BENCH_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 BENCH_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	-DFUNCTIONAL --top-module ludwigite_tb -j $(BENCH_THREADS)
-BENCH_CASES := $(foreach run,$(BENCH_RUNS),tests/cases/$(run)_lines.hex tests/cases/$(run)_prog.hex tests/cases/$(run)_expect.hex)
+	-DFUNCTIONAL $(BENCH_DEFINES) --top-module ludwigite_tb -j $(BENCH_THREADS)
+BENCH_CASES := $(foreach run,$(BENCH_RUNS),$(foreach kind,lines prog expect,$(BENCH_CASES_DIR)/$(run)_$(kind).hex))
 
 .PHONY: cases bench bench-build
 
 cases:
-	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_cases.py --lanes $(LANES)
 
 $(BENCH_CASES) &: tests/gen_cases.py model/lw_model.py
-	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_cases.py --lanes $(LANES)
 
 $(BENCH_DIR)/obj/Vludwigite_tb: $(BENCH_TB) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)

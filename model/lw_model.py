@@ -1,9 +1,9 @@
 """Reference model of Ludwigite-OSU at the level of component records."""
 
+import os
+
 LINE_PIXELS = 3072
-LANES = 4
-STRIP = LINE_PIXELS // LANES
-HALF_RUNS = 196
+RING_LINES = 5
 POINT_TABLE = 16
 UNION_QUEUE = 16
 LABEL_QUEUE = 8
@@ -16,6 +16,20 @@ STEP_OUT = 3
 OBJECT = 0x01
 NECK = 0x02
 JOIN = 0x03
+
+
+def set_lanes(lanes):
+    """Derive the strip width and the run-record halves from the lane count."""
+    global LANES, STRIP, HALF_RUNS
+    if lanes not in (3, 4):
+        raise ValueError("the chip has 3 or 4 lanes, not %d" % lanes)
+    LANES = lanes
+    STRIP = LINE_PIXELS // lanes
+    buffer_words = 1024 if lanes == 3 else 512
+    HALF_RUNS = (buffer_words - RING_LINES * STRIP // 32) // 2
+
+
+set_lanes(int(os.environ.get("LW_LANES", "4")))
 
 
 def saturate(value, limit):

@@ -1,28 +1,26 @@
-module lw_cam_in (
-  input  logic         clk_cam,
-  input  logic         rst_cam_n,      // capture and FIFO write side
-  input  logic         cam_valid,
-  input  logic         cam_line_start,
-  input  logic [7:0]   cam_data,
-  input  logic         clk_core,
-  input  logic         rst_n,          // FIFO read side, distribution, line counter
-  input  logic         cfg_enable,
-  output logic [3:0]   mask_valid,
-  output logic [4:0]   mask_word,
-  output logic [31:0]  mask_data,
-  output logic         mask_commit,
-  output logic         mask_abort,
-  input  logic [3:0]   mask_room,
-  input  logic [3:0]   mask_overfull,
-  output logic         line_valid,
-  output logic [15:0]  line_number,
-  output logic         line_gap,
-  input  logic         line_ready,
-  output logic         stat_line_drop, // pulse
-  output logic         stat_row_drop   // pulse
+module lw_cam_in import lw_pkg::*; (
+  input  logic             clk_cam,
+  input  logic             rst_cam_n,      // capture and FIFO write side
+  input  logic             cam_valid,
+  input  logic             cam_line_start,
+  input  logic [7:0]       cam_data,
+  input  logic             clk_core,
+  input  logic             rst_n,          // FIFO read side, distribution, line counter
+  input  logic             cfg_enable,
+  output logic [LANES-1:0] mask_valid,
+  output logic [4:0]       mask_word,
+  output logic [31:0]      mask_data,
+  output logic             mask_commit,
+  output logic             mask_abort,
+  input  logic [LANES-1:0] mask_room,
+  input  logic [LANES-1:0] mask_overfull,
+  output logic             line_valid,
+  output logic [15:0]      line_number,
+  output logic             line_gap,
+  input  logic             line_ready,
+  output logic             stat_line_drop, // pulse
+  output logic             stat_row_drop   // pulse
 );
-
-  import lw_pkg::*;
 
   localparam int FIFO_WORDS = 16;
   localparam int LINE_QUEUE = RING_LINES;
@@ -287,7 +285,7 @@ module lw_cam_in (
   // lane ports
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      mask_valid <= 4'd0;
+      mask_valid <= '0;
       mask_word <= 5'd0;
       mask_data <= 32'd0;
       mask_commit <= 1'b0;
@@ -295,7 +293,7 @@ module lw_cam_in (
       stat_line_drop <= 1'b0;
       stat_row_drop <= 1'b0;
     end else begin
-      mask_valid <= send ? 4'(1 << (line_keep ? 2'd0 : lane_index)) : 4'd0;
+      mask_valid <= send ? LANES'(1 << (line_keep ? 2'd0 : lane_index)) : '0;
       mask_word <= send && !line_keep ? strip_word : 5'd0;
       mask_data <= send ? read_word[31:0] : 32'd0;
       mask_commit <= decide && !overfull;

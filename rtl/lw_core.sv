@@ -11,6 +11,10 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
 
   import lw_pkg::*;
 
+  if (LANES != 3 && LANES != 4) begin : g_lanes_check
+    $error("LANES is %0d, and only 3 and 4 are supported", LANES);
+  end
+
   // clocks and resets
   logic clk_cam;
   logic clk_spi;
@@ -69,19 +73,19 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   logic [LANES-1:0]    lane_scan_out;
 
   // requesters
-  logic [LANES-1:0]     lane_req_valid;
-  logic [3*LANES-1:0]   lane_req_op;
-  logic [11*LANES-1:0]  lane_req_label;
-  logic [128*LANES-1:0] lane_req_payload;
-  logic                 seam_req_valid;
-  logic [2:0]           seam_req_op;
-  logic [10:0]          seam_req_label;
-  logic [127:0]         seam_req_payload;
-  logic [4:0]           req_ready;
-  logic [4:0]           rsp_valid;
-  logic [54:0]          rsp_label;
-  logic [639:0]         rsp_data;
-  logic                 xbar_idle;
+  logic [LANES-1:0]          lane_req_valid;
+  logic [3*LANES-1:0]        lane_req_op;
+  logic [11*LANES-1:0]       lane_req_label;
+  logic [128*LANES-1:0]      lane_req_payload;
+  logic                      seam_req_valid;
+  logic [2:0]                seam_req_op;
+  logic [10:0]               seam_req_label;
+  logic [127:0]              seam_req_payload;
+  logic [REQUESTERS-1:0]     req_ready;
+  logic [REQUESTERS-1:0]     rsp_valid;
+  logic [11*REQUESTERS-1:0]  rsp_label;
+  logic [128*REQUESTERS-1:0] rsp_data;
+  logic                      xbar_idle;
 
   // banks
   logic [3:0]   bank_valid;
@@ -334,6 +338,12 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .lbl_ready     (lbl_ready[2])
   );
 
+  // lane 3
+  // the default build leaves LW_LANES undefined and lane 3 outside any
+  // generate block, so that its path stays u_core.u_lane3 for the flow scripts
+`ifdef LW_LANES
+  if (LANES == 4) begin : g_lane3
+`endif
   lw_lane u_lane3 (
     .clk_core      (clk_core),
     .rst_n         (rst_core_n),
@@ -375,6 +385,9 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .lbl_label     (lbl_label[43:33]),
     .lbl_ready     (lbl_ready[3])
   );
+`ifdef LW_LANES
+  end
+`endif
 
   // points go to the curvature unit and are never stalled
   always_comb begin
@@ -593,8 +606,8 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .desc_ready  (desc_ready)
   );
 
-  // chains 4 to 7 hold top flops only and are stitched after synthesis
-  assign scan_chain_out = {4'b0000, lane_scan_out};
+  // chains without a lane hold top flops only and are stitched after synthesis
+  assign scan_chain_out = {{(8 - LANES){1'b0}}, lane_scan_out};
   assign desc_data = test_mode ? scan_chain_out : func_desc_data;
 
   // SPI port and registers
@@ -630,7 +643,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .cfg_min_pixels    (cfg_min_pixels),
     .ev_line_drop      (stat_line_drop),
     .ev_row_drop       (stat_row_drop),
-    .ev_label_overflow (row_overflow),
+    .ev_label_overflow (4'(row_overflow)),
     .ev_desc_drop      (stat_desc_drop),
     .ev_curve_drop     (stat_curve_drop),
     .ev_line_done      (stat_line_done),

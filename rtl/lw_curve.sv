@@ -1,31 +1,29 @@
-module lw_curve (
-  input  logic         clk_core,
-  input  logic         rst_n,
-  input  logic         cfg_neck_enable,
-  input  logic         cfg_join_enable,
-  input  logic [3:0]   pt_valid,       // lane points, never stalled
-  input  logic [15:0]  pt_type,        // EVT_TOP or EVT_BOTTOM, lane k at [4k+3:4k]
-  input  logic [95:0]  pt_data,        // evt_data layout
-  input  logic [3:0]   edge_valid,     // from the banks, never stalled
-  input  logic [43:0]  edge_root,
-  input  logic [127:0] edge_steps,
-  input  logic [47:0]  edge_left,
-  input  logic [47:0]  edge_right,
-  input  logic         crv_valid,      // from lw_seam, with handshake
-  output logic         crv_ready,
-  input  logic [1:0]   crv_type,
-  input  logic [10:0]  crv_label,
-  input  logic [11:0]  crv_value,
-  output logic         crv_idle,       // every input queue empty and nothing in flight
-  input  logic         phase_start,
-  input  logic [15:0]  phase_line,
-  output logic         split_valid,    // pulse; lw_fmt drops it if full
-  output logic [79:0]  split_desc,
-  output logic         stat_drop,      // pulse: an event or point was dropped
-  output logic         stat_split      // pulse: a split line was sent
+module lw_curve import lw_pkg::*; (
+  input  logic                clk_core,
+  input  logic                rst_n,
+  input  logic                cfg_neck_enable,
+  input  logic                cfg_join_enable,
+  input  logic [LANES-1:0]    pt_valid,    // lane points, never stalled
+  input  logic [4*LANES-1:0]  pt_type,     // EVT_TOP or EVT_BOTTOM, lane k at [4k+3:4k]
+  input  logic [24*LANES-1:0] pt_data,     // evt_data layout
+  input  logic [3:0]          edge_valid,  // from the banks, never stalled
+  input  logic [43:0]         edge_root,
+  input  logic [127:0]        edge_steps,
+  input  logic [47:0]         edge_left,
+  input  logic [47:0]         edge_right,
+  input  logic                crv_valid,   // from lw_seam, with handshake
+  output logic                crv_ready,
+  input  logic [1:0]          crv_type,
+  input  logic [10:0]         crv_label,
+  input  logic [11:0]         crv_value,
+  output logic                crv_idle,    // every input queue empty and nothing in flight
+  input  logic                phase_start,
+  input  logic [15:0]         phase_line,
+  output logic                split_valid, // pulse; lw_fmt drops it if full
+  output logic [79:0]         split_desc,
+  output logic                stat_drop,   // pulse: an event or point was dropped
+  output logic                stat_split   // pulse: a split line was sent
 );
-
-  import lw_pkg::*;
 
   localparam logic [1:0] KIND_RENAME = 2'd0;
   localparam logic [1:0] KIND_RETIRE = 2'd1;
@@ -139,8 +137,13 @@ module lw_curve (
   logic [3:0] drop_backlog;
 
   logic unused_inputs;
+  logic [LANES-1:0] unused_point_bits;
 
-  assign unused_inputs = ^{edge_root, pt_data[95:95], pt_data[71:71], pt_data[47:47], pt_data[23:23]};
+  for (genvar k = 0; k < LANES; k++) begin : g_unused
+    assign unused_point_bits[k] = pt_data[24*k + 23];
+  end
+
+  assign unused_inputs = ^{edge_root, unused_point_bits};
 
   // phase lines
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -236,17 +239,12 @@ module lw_curve (
     point_pop = '0;
     crv_pop = 1'b0;
     if (state == C_IDLE) begin
-      if (point_waiting[0]) begin
-        point_pop[0] = 1'b1;
-      end else if (point_waiting[1]) begin
-        point_pop[1] = 1'b1;
-      end else if (point_waiting[2]) begin
-        point_pop[2] = 1'b1;
-      end else if (point_waiting[3]) begin
-        point_pop[3] = 1'b1;
-      end else begin
-        crv_pop = crv_held;
+      for (int k = LANES - 1; k >= 0; k--) begin
+        if (point_waiting[k]) begin
+          point_pop = LANES'(1) << k;
+        end
       end
+      crv_pop = crv_held && !(|point_waiting);
     end
   end
 

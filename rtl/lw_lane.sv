@@ -5,15 +5,15 @@ module lw_lane (
   input  logic         scan_mode,     // test mode: clock gate test enable
   input  logic         scan_in,
   output logic         scan_out,      // tied 0 in RTL; stitched by the flow
-  input  logic [1:0]   cfg_index,     // lane number, strip base column = 768*cfg_index
+  input  logic [1:0]   cfg_index,     // lane number, strip base column = STRIP_COLUMNS*cfg_index
   // mask words from lw_cam_in
   input  logic         mask_valid,    // one strip word for this lane
-  input  logic [4:0]   mask_word,     // word index 0..23 within the strip line
+  input  logic [4:0]   mask_word,     // word index within the strip line
   input  logic [31:0]  mask_data,     // bit j = strip column 32*mask_word + j
   input  logic         mask_commit,   // pulse: the line being written is complete and kept
   input  logic         mask_abort,    // pulse: the line being written is dropped
   output logic         mask_room,     // ring has a free slot (level, registered)
-  output logic         mask_overfull, // the line being written has more than 196 runs in this strip
+  output logic         mask_overfull, // the line being written has more than HALF_RUNS runs in this strip
   // row sequencing from lw_seam
   input  logic         row_start,     // pulse: a phase starts; lane swaps its run-record halves
   input  logic         row_empty,     // with row_start: gap phase, no mask line is consumed, zero runs
@@ -51,7 +51,7 @@ module lw_lane (
   localparam int WORD_WIDTH = $clog2(STRIP_WORDS + 1);
   localparam int INDEX_WIDTH = $clog2(HALF_RUNS + 1);
   localparam int SLOT_WIDTH = $clog2(RING_WORDS);
-  localparam int ADDRESS_WIDTH = 9;
+  localparam int ADDRESS_WIDTH = $clog2(BUFFER_WORDS);
   localparam int QUEUE_WIDTH = $clog2(LABEL_QUEUE);
   localparam int PAYLOAD_WIDTH = PAY_LINE + 9;
 
@@ -229,16 +229,17 @@ module lw_lane (
 
   // run count of the line being written
 
-  logic [7:0] mask_runs;
+  logic [INDEX_WIDTH-1:0] mask_runs;
   logic       mask_carry;
   logic       mask_overfull_q;
   logic       mask_first;
   logic [31:0] mask_starts;
-  logic [8:0] mask_runs_next;
+  logic [INDEX_WIDTH:0] mask_runs_next;
 
   assign mask_first = (mask_word_q == '0);
   assign mask_starts = mask_data_q & ~{mask_data_q[30:0], mask_carry & ~mask_first};
-  assign mask_runs_next = (mask_first ? 9'd0 : {1'b0, mask_runs}) + {3'b0, count_ones(mask_starts)};
+  assign mask_runs_next = (mask_first ? (INDEX_WIDTH + 1)'(0) : {1'b0, mask_runs})
+                        + {{(INDEX_WIDTH - 5){1'b0}}, count_ones(mask_starts)};
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,9 +247,9 @@ module lw_lane (
       mask_carry <= 1'b0;
       mask_overfull_q <= 1'b0;
     end else if (mask_valid_q) begin
-      mask_runs <= mask_runs_next[7:0];
+      mask_runs <= mask_runs_next[INDEX_WIDTH-1:0];
       mask_carry <= mask_data_q[31];
-      mask_overfull_q <= (mask_overfull_q & ~mask_first) | (mask_runs_next > 9'(HALF_RUNS));
+      mask_overfull_q <= (mask_overfull_q & ~mask_first) | (mask_runs_next > (INDEX_WIDTH + 1)'(HALF_RUNS));
     end else if (mask_commit_q | mask_abort_q) begin
       mask_overfull_q <= 1'b0;
     end
@@ -349,6 +350,21 @@ module lw_lane (
     end
   end
 
+  // line buffer
+  // the default build keeps the 512-word macro outside any generate block,
+  // so that its path stays u_buffer as in the flow's databases
+`ifdef LW_LANES
+  if (BUFFER_WORDS == 1024) begin : g_buffer
+    lw_sram_1024x32 u_buffer (
+      .clk    (gclk),
+      .enable (buffer_enable),
+      .write  (buffer_write),
+      .addr   (buffer_address),
+      .wdata  (buffer_wdata),
+      .rdata  (buffer_rdata)
+    );
+  end else begin : g_buffer
+`endif
   lw_sram_512x32 u_buffer (
     .clk    (gclk),
     .enable (buffer_enable),
@@ -357,6 +373,9 @@ module lw_lane (
     .wdata  (buffer_wdata),
     .rdata  (buffer_rdata)
   );
+`ifdef LW_LANES
+  end
+`endif
 
   always_ff @(posedge gclk) begin
     buffer_q <= buffer_rdata;

@@ -7,12 +7,19 @@ package lw_pkg;
   localparam int COL_BITS = 12;
 
   // lanes and line buffer map
+  // LW_LANES is given to the tools only for three lanes, and the default
+  // build leaves it undefined
+`ifdef LW_LANES
+  localparam int LANES = `LW_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int STRIP_COLUMNS = LINE_PIXELS / LANES;
   localparam int STRIP_WORDS = STRIP_COLUMNS / 32;
+  localparam int BUFFER_WORDS = (LANES == 3) ? 1024 : 512;
   localparam int RING_LINES = 5;
   localparam int RING_WORDS = RING_LINES * STRIP_WORDS;
-  localparam int HALF_RUNS = 196;
+  localparam int HALF_RUNS = (BUFFER_WORDS - RING_WORDS) / 2;
   localparam int HALF_A_BASE = RING_WORDS;
   localparam int HALF_B_BASE = RING_WORDS + HALF_RUNS;
   localparam int LABEL_QUEUE = 8;
@@ -25,8 +32,8 @@ package lw_pkg;
   localparam int LABELS = 2048;
   localparam int BANKS = 4;
   localparam int BANK_ADDR_BITS = 9;
-  localparam int REQUESTERS = 5;
-  localparam int ENGINE_ID = 4;
+  localparam int REQUESTERS = LANES + 1;
+  localparam int ENGINE_ID = LANES;
 
   // bank operations
   localparam logic [2:0] OP_NONE = 3'd0;

@@ -1,59 +1,57 @@
-module lw_seam (
-  input  logic         clk_core,
-  input  logic         rst_n,
-  input  logic [15:0]  cfg_min_pixels,
+module lw_seam import lw_pkg::*; (
+  input  logic                clk_core,
+  input  logic                rst_n,
+  input  logic [15:0]         cfg_min_pixels,
   // kept lines from lw_cam_in
-  input  logic         line_valid,
-  input  logic [15:0]  line_number,
-  input  logic         line_gap,       // one or more lines were dropped before this one
-  output logic         line_ready,
+  input  logic                line_valid,
+  input  logic [15:0]         line_number,
+  input  logic                line_gap,       // one or more lines were dropped before this one
+  output logic                line_ready,
   // lanes
-  output logic         row_start,
-  output logic         row_empty,
-  output logic [1:0]   row_tag,
-  output logic [8:0]   row_line,
-  output logic         row_hold,
-  output logic [3:0]   row_cand,
-  input  logic [3:0]   row_done,
-  input  logic [3:0]   row_held,
-  input  logic [3:0]   row_cand_done,
-  input  logic [3:0]   evt_valid,      // only non-point events reach the engine
-  output logic [3:0]   evt_ready,
-  input  logic [15:0]  evt_type,       // lane k at [4k+3:4k]
-  input  logic [95:0]  evt_data,       // lane k at [24k+23:24k]
-  output logic [3:0]   lbl_valid,
-  output logic [43:0]  lbl_label,
-  input  logic [3:0]   lbl_ready,
-  // requester 4 of lw_xbar
-  output logic         req_valid,
-  input  logic         req_ready,
-  output logic [2:0]   req_op,
-  output logic [10:0]  req_label,
-  output logic [127:0] req_payload,
-  input  logic         rsp_valid,
-  input  logic [10:0]  rsp_label,
-  input  logic [127:0] rsp_data,
-  input  logic [3:0]   bank_idle,
-  input  logic         xbar_idle,
+  output logic                row_start,
+  output logic                row_empty,
+  output logic [1:0]          row_tag,
+  output logic [8:0]          row_line,
+  output logic                row_hold,
+  output logic [LANES-1:0]    row_cand,
+  input  logic [LANES-1:0]    row_done,
+  input  logic [LANES-1:0]    row_held,
+  input  logic [LANES-1:0]    row_cand_done,
+  input  logic [LANES-1:0]    evt_valid,      // only non-point events reach the engine
+  output logic [LANES-1:0]    evt_ready,
+  input  logic [4*LANES-1:0]  evt_type,       // lane k at [4k+3:4k]
+  input  logic [24*LANES-1:0] evt_data,       // lane k at [24k+23:24k]
+  output logic [LANES-1:0]    lbl_valid,
+  output logic [11*LANES-1:0] lbl_label,
+  input  logic [LANES-1:0]    lbl_ready,
+  // requester ENGINE_ID of lw_xbar
+  output logic                req_valid,
+  input  logic                req_ready,
+  output logic [2:0]          req_op,
+  output logic [10:0]         req_label,
+  output logic [127:0]        req_payload,
+  input  logic                rsp_valid,
+  input  logic [10:0]         rsp_label,
+  input  logic [127:0]        rsp_data,
+  input  logic [3:0]          bank_idle,
+  input  logic                xbar_idle,
   // lw_curve
-  output logic         crv_valid,
-  input  logic         crv_ready,
-  output logic [1:0]   crv_type,       // 0 rename, 1 retire, 2 top point, 3 bottom point
-  output logic [10:0]  crv_label,      // child, retired root or point root
-  output logic [11:0]  crv_value,      // survivor label (rename) or column (point)
-  input  logic         crv_idle,
-  output logic         phase_start,    // pulse with row_start
-  output logic [15:0]  phase_line,     // line number of the current phase
+  output logic                crv_valid,
+  input  logic                crv_ready,
+  output logic [1:0]          crv_type,       // 0 rename, 1 retire, 2 top point, 3 bottom point
+  output logic [10:0]         crv_label,      // child, retired root or point root
+  output logic [11:0]         crv_value,      // survivor label (rename) or column (point)
+  input  logic                crv_idle,
+  output logic                phase_start,    // pulse with row_start
+  output logic [15:0]         phase_line,     // line number of the current phase
   // lw_fmt
-  output logic         obj_valid,      // pulse; lw_fmt drops it if full
-  output logic [79:0]  obj_desc,
+  output logic                obj_valid,      // pulse; lw_fmt drops it if full
+  output logic [79:0]         obj_desc,
   // status
-  output logic         stat_line_done, // pulse: a kept line's settle ended
-  output logic         stat_busy,      // level: a phase or settle is in progress
-  output logic         stat_object     // pulse: an OBJECT descriptor was sent
+  output logic                stat_line_done, // pulse: a kept line's settle ended
+  output logic                stat_busy,      // level: a phase or settle is in progress
+  output logic                stat_object     // pulse: an OBJECT descriptor was sent
 );
-
-  import lw_pkg::*;
 
   localparam int SEAMS = LANES - 1;
   // lanes register row_start, row_cand and row_hold at their pins, so their status levels are
@@ -95,23 +93,23 @@ module lw_seam (
   // seam report: {valid, present, column, label}
   typedef logic [24:0] report_t;
 
-  function automatic logic [3:0] rotate_pick(input logic [3:0] request, input logic [1:0] last);
-    logic [3:0] grant;
+  function automatic logic [LANES-1:0] rotate_pick(input logic [LANES-1:0] request, input logic [1:0] last);
+    logic [LANES-1:0] grant;
     logic [1:0] index;
     grant = '0;
-    for (int offset = 4; offset >= 1; offset--) begin
-      index = last + 2'(offset);
+    for (int offset = LANES; offset >= 1; offset--) begin
+      index = 2'((int'(last) + offset) % LANES);
       if (request[index]) begin
-        grant = 4'b0001 << index;
+        grant = LANES'(1) << index;
       end
     end
     return grant;
   endfunction
 
-  function automatic logic [1:0] pick_index(input logic [3:0] grant);
+  function automatic logic [1:0] pick_index(input logic [LANES-1:0] grant);
     logic [1:0] index;
     index = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       if (grant[i]) begin
         index = 2'(i);
       end
@@ -182,7 +180,7 @@ module lw_seam (
   logic [7:0] resp_prev_right;
 
   // events
-  logic [3:0] evt_take;
+  logic [LANES-1:0] evt_take;
   logic evt_held;
   logic [3:0] evt_held_type;
   logic [23:0] evt_held_data;
@@ -289,8 +287,8 @@ module lw_seam (
   logic pend_push;
   logic [10:0] pend_label;
   logic [10:0] label_out;
-  logic [3:0] label_take;
-  logic [3:0] label_grant;
+  logic [LANES-1:0] label_take;
+  logic [LANES-1:0] label_grant;
   logic [1:0] label_last;
   logic label_slot_free;
 
@@ -365,7 +363,7 @@ module lw_seam (
       evt_last <= '0;
     end else begin
       evt_held <= evt_held_next;
-      evt_ready <= evt_held_next ? 4'd0 : rotate_pick(evt_valid & ~evt_take, evt_last);
+      evt_ready <= evt_held_next ? '0 : rotate_pick(evt_valid & ~evt_take, evt_last);
       if (|evt_take) begin
         evt_held_lane <= pick_index(evt_take);
         evt_held_type <= evt_type[4*pick_index(evt_take) +: 4];

@@ -1,39 +1,37 @@
-module lw_xbar (
-  input  logic         clk_core,
-  input  logic         rst_n,
-  input  logic [4:0]   req_valid,
-  output logic [4:0]   req_ready,
-  input  logic [14:0]  req_op,         // requester r at [3r+2:3r]
-  input  logic [54:0]  req_label,      // [11r+10:11r]
-  input  logic [639:0] req_payload,    // [128r+127:128r]
-  output logic [4:0]   rsp_valid,      // combinational from the banks' read registers
-  output logic [54:0]  rsp_label,
-  output logic [639:0] rsp_data,
-  output logic [3:0]   bank_valid,     // bank b at the same packing
-  output logic [11:0]  bank_op,
-  output logic [43:0]  bank_label,
-  output logic [511:0] bank_payload,
-  output logic [11:0]  bank_id,
-  input  logic [3:0]   bank_ready,
-  input  logic [3:0]   bank_rsp_valid,
-  input  logic [11:0]  bank_rsp_id,
-  input  logic [43:0]  bank_rsp_label,
-  input  logic [511:0] bank_rsp_data,
-  output logic         idle            // no request waiting at any arbiter
+module lw_xbar import lw_pkg::*; (
+  input  logic                      clk_core,
+  input  logic                      rst_n,
+  input  logic [REQUESTERS-1:0]     req_valid,
+  output logic [REQUESTERS-1:0]     req_ready,
+  input  logic [3*REQUESTERS-1:0]   req_op,         // requester r at [3r+2:3r]
+  input  logic [11*REQUESTERS-1:0]  req_label,      // [11r+10:11r]
+  input  logic [128*REQUESTERS-1:0] req_payload,    // [128r+127:128r]
+  output logic [REQUESTERS-1:0]     rsp_valid,      // combinational from the banks' read registers
+  output logic [11*REQUESTERS-1:0]  rsp_label,
+  output logic [128*REQUESTERS-1:0] rsp_data,
+  output logic [3:0]                bank_valid,     // bank b at the same packing
+  output logic [11:0]               bank_op,
+  output logic [43:0]               bank_label,
+  output logic [511:0]              bank_payload,
+  output logic [11:0]               bank_id,
+  input  logic [3:0]                bank_ready,
+  input  logic [3:0]                bank_rsp_valid,
+  input  logic [11:0]               bank_rsp_id,
+  input  logic [43:0]               bank_rsp_label,
+  input  logic [511:0]              bank_rsp_data,
+  output logic                      idle            // no request waiting at any arbiter
 );
-
-  import lw_pkg::*;
 
   // lanes send only run fields, the upper payload bits come from the engine alone
   localparam int RUN_BITS = PAY_LINE + 9;
 
-  logic [4:0] request [BANKS];
-  logic [4:0] grant [BANKS];
-  logic [4:0] after_last [BANKS];
+  logic [REQUESTERS-1:0] request [BANKS];
+  logic [REQUESTERS-1:0] grant [BANKS];
+  logic [REQUESTERS-1:0] after_last [BANKS];
 
   // arbitration
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
-    logic [4:0] preferred;
+    logic [REQUESTERS-1:0] preferred;
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_request
       assign request[b][r] = req_valid[r] & (req_label[11 * r +: 2] == b);
@@ -45,12 +43,12 @@ module lw_xbar (
       grant[b] = '0;
       for (int r = REQUESTERS - 1; r >= 0; r--) begin
         if (request[b][r]) begin
-          grant[b] = 5'd1 << r;
+          grant[b] = REQUESTERS'(1) << r;
         end
       end
       for (int r = REQUESTERS - 1; r >= 0; r--) begin
         if (preferred[r]) begin
-          grant[b] = 5'd1 << r;
+          grant[b] = REQUESTERS'(1) << r;
         end
       end
       if (!bank_ready[b]) begin
@@ -64,7 +62,7 @@ module lw_xbar (
         after_last[b] <= '1;
       end else if (|grant[b]) begin
         for (int r = 0; r < REQUESTERS; r++) begin
-          after_last[b][r] <= |(grant[b] & ((5'd1 << r) - 5'd1));
+          after_last[b][r] <= |(grant[b] & ((REQUESTERS'(1) << r) - REQUESTERS'(1)));
         end
       end
     end
@@ -119,8 +117,8 @@ module lw_xbar (
   assign idle = ~|req_valid;
 
   // uncontended read latency, at most 5 cycles from grant to response
-  logic [4:0] read_grant;
-  logic [4:0] waiting;
+  logic [REQUESTERS-1:0] read_grant;
+  logic [REQUESTERS-1:0] waiting;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_latency
     assign read_grant[r] = req_valid[r] & req_ready[r] & (req_op[3 * r +: 3] == OP_READ);

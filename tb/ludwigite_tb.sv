@@ -541,12 +541,15 @@ module ludwigite_tb;
     logic [31:0] high;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = lw_pkg::LANES == 4 ? "tests/cases" : $sformatf("tests/cases/lanes%0d", lw_pkg::LANES);
+    end
     $readmemh({cases_dir, "/", test_name, "_lines.hex"}, line_mem);
     $readmemh({cases_dir, "/", test_name, "_prog.hex"}, prog_mem);
     $readmemh({cases_dir, "/", test_name, "_expect.hex"}, expect_mem);
     load_expected();
-    $display("INFO run %s, clk_core period %0.2f ns, %0d expected descriptors", test_name, core_period, expected_count);
+    $display("INFO run %s, %0d lanes, clk_core period %0.2f ns, %0d expected descriptors",
+             test_name, lw_pkg::LANES, core_period, expected_count);
 
     fork
       begin

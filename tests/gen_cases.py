@@ -351,7 +351,7 @@ def phase_cost(stat):
     if stat["line"] is None:
         return 30 + 8 * stat["candidates"]
     flushes = stat["lane_unions"] // 16
-    return (30 + 24 + 6 * max(stat["runs"]) + 25 * stat["unions"] + 30 * flushes
+    return (30 + lw.STRIP // 32 + 6 * max(stat["runs"]) + 25 * stat["unions"] + 30 * flushes
             + 8 * stat["candidates"] + 2 * stat["points"])
 
 
@@ -618,9 +618,12 @@ def rhythm_rows(teeth=30, bars=16, steady=12):
     Every tooth names the comb's root, so lane 1 finds it once a row and then
     accumulates into it as fast as it can. In strip 2 every other tooth stops
     and a separate bar takes its place, so lane 2 reads the comb's root again
-    for each tooth while lane 1 is accumulating into it. Bars in strips 0 and
-    3 read the root of their own bar and then accumulate into it. The bars
-    end a few at a time.
+    for each tooth while lane 1 is accumulating into it. Bars in the first and
+    the last strip read the root of their own bar and then accumulate into it.
+    The bars end a few at a time. With three lanes the last strip also holds
+    the comb's right half, so its bars stand clear of the comb, and the first
+    of them waits a row, so that the strip starts no more objects in a row
+    than its label queue holds.
     """
     split = teeth + 1
     last = split + steady
@@ -640,9 +643,14 @@ def rhythm_rows(teeth=30, bars=16, steady=12):
         column = right - 4 * j - 1
         canvas.rect(column, split + 2 + i // lw.LABEL_QUEUE, column + 1, last - 1 - i % 5)
     for k in (0, lw.LANES - 1):
+        first = k * lw.STRIP + 40
+        late = 0
+        if left - 40 <= first <= right:
+            first = right + 41
+            late = 1
         for i in range(bars):
-            column = k * lw.STRIP + 40 + 16 * i
-            canvas.rect(column, i // lw.LABEL_QUEUE, column + 2, teeth - 4 + (i * 5) % 11)
+            column = first + 16 * i
+            canvas.rect(column, (i + late) // lw.LABEL_QUEUE, column + 2, teeth - 4 + (i * 5) % 11)
     return canvas.runs()
 
 
@@ -722,21 +730,18 @@ def shapes_canvas():
         c.ellipse(1900, 20, 12, 18)
         c.ellipse(1900, 55, 16, 18)
 
-        # objects and pairs on seams
-        c.ellipse(768, 25, 24, 24)
-        c.ellipse(770, 70, 18, 18)
-        c.ellipse(772, 106, 19, 19)
-        c.ellipse(1536, 30, 30, 20)
-        c.ellipse(1515, 80, 22, 22)
-        c.ellipse(1557, 80, 22, 22)
-        c.ellipse(2304, 20, 15, 18)
-        c.ellipse(2290, 60, 22, 22)
-        c.ellipse(2330, 64, 20, 20)
+        # objects and pairs on seams, one group a seam
+        groups = [[(0, 25, 24, 24), (2, 70, 18, 18), (4, 106, 19, 19)],
+                  [(0, 30, 30, 20), (-21, 80, 22, 22), (21, 80, 22, 22)],
+                  [(0, 20, 15, 18), (-14, 60, 22, 22), (26, 64, 20, 20)]]
+        for seam, group in zip(range(lw.STRIP, lw.LINE_PIXELS, lw.STRIP), groups):
+            for offset, cy, rx, ry in group:
+                c.ellipse(seam + offset, cy, rx, ry)
     segment(130, stacks)
 
     def comb(c):
-        # design review DR-16, union chain across seam 3
-        seam = 3 * lw.STRIP
+        # design review DR-16, union chain across the last seam
+        seam = (lw.LANES - 1) * lw.STRIP
         teeth = [seam - 80 + 8 * i for i in range(10)] + [seam + 4 + 8 * i for i in range(10)]
         for i, column in enumerate(teeth):
             c.rect(column, 2 + i % 4, column + 2, 20)
@@ -933,7 +938,7 @@ def held_rows(bars=32):
     """Runs in strip 2 that each join two roots while the other lanes are done.
 
     The sixteenth bridge fills the union queue, so the flush starts while
-    three lanes have finished their row.
+    every other lane has finished its row.
     """
     canvas = Canvas(8)
     base = 2 * lw.STRIP + 100
@@ -943,7 +948,9 @@ def held_rows(bars=32):
     for pair in range(bars // 2):
         canvas.rect(base + 20 * pair, 6, base + 20 * pair + 12, 6)
     canvas.rect(base, 7, base + 10 * (bars - 1) + 2, 7)
-    for k in (0, 1, 3):
+    for k in range(lw.LANES):
+        if k == 2:
+            continue
         column = k * lw.STRIP + 200
         canvas.rect(column, 4, column + 4, 7)
     return canvas.runs()
@@ -1007,10 +1014,10 @@ def make_dense():
     b.set(min_pixels=1)
     b.blank(1)
 
-    # design review DR-3, 380 unions in one row
+    # design review DR-3, a bar every 8 columns and one run under them all
     bars = Canvas(20)
     for k in range(lw.LANES):
-        for i in range(96):
+        for i in range(lw.STRIP // 8):
             column = k * lw.STRIP + 3 + 8 * i
             bars.rect(column, i // 8, column, 16)
     bars.rect(0, 17, lw.LINE_PIXELS - 1, 17)
@@ -1025,9 +1032,9 @@ def make_dense():
     rows[12] = lw.merge_intervals(rows[12] + checker)
     rows[13] = lw.merge_intervals(rows[13] + [(c, c) for c in range(1, lw.LINE_PIXELS, 2)])
     rows[30] = lw.merge_intervals(rows[30] + [(1 * lw.STRIP, 2 * lw.STRIP - 1)])
-    rows[31] = fill_strip(rows[31], 1, 196)
+    rows[31] = fill_strip(rows[31], 1, lw.HALF_RUNS)
     rows[33] = lw.merge_intervals(rows[33] + [(2 * lw.STRIP, 3 * lw.STRIP - 1)])
-    rows[34] = fill_strip(rows[34], 2, 197)
+    rows[34] = fill_strip(rows[34], 2, lw.HALF_RUNS + 1)
     b.lines(rows)
     b.blank(3)
 
@@ -1046,7 +1053,7 @@ def make_dense():
     canvas.ellipse(2000, 22, 12, 20)
     canvas.ellipse(300, 30, 15, 15)
     rows = canvas.runs()
-    rows[15] = fill_strip(rows[15], 3, 197)
+    rows[15] = fill_strip(rows[15], lw.LANES - 1, lw.HALF_RUNS + 1)
     base = len(b.slots)
     for i, runs in enumerate(rows):
         if i == 28:
@@ -1326,7 +1333,7 @@ def make_spi():
     canvas = Canvas(40)
     sorter_image(canvas, b.rng, 0, 36, 12)
     rows = canvas.runs()
-    rows[20] = fill_strip(rows[20], 2, 200)
+    rows[20] = fill_strip(rows[20], 2, lw.HALF_RUNS + 4)
     rows += [[], [], []]
     b.trigger()
     model = lw.Model()
@@ -1418,10 +1425,17 @@ RUNS = [make_workload, make_shapes, make_dense, make_labels, make_stall, make_re
 
 
 def main():
+    global HEADER
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("--lanes", type=int, choices=(3, 4), default=lw.LANES)
+    parser.add_argument("--out")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
+    lw.set_lanes(args.lanes)
+    if args.lanes != 4:
+        HEADER = "// generated by tests/gen_cases.py --lanes %d, do not edit" % args.lanes
+    if args.out is None:
+        args.out = os.path.join(HERE, "cases", "" if args.lanes == 4 else "lanes%d" % args.lanes)
     os.makedirs(args.out, exist_ok=True)
     for make in RUNS:
         bench = make()
