@@ -34,3 +34,8 @@ lane's own bench among the mutant runs, ended ``ci: 9 passed, 0 failed`` in
 placed with the same figures as chip-3 (setup -0.233 ns, 54.0% flat), and
 both levels passed coverage and the mutant bars (lane 26 of 30 with its own
 bench, 24 of 30 by the chip bench alone, which is what binds at a release).
+
+A fourth clean run at commit 7de5cbb, after the ``LANES`` change and the chip
+flow of chip-4, ended ``ci: 9 passed, 0 failed`` in 17 minutes, beside the
+chip's full sign-off. Both levels passed the function checks on the new RTL,
+and the chip placed with the lanes leading chains 0 to 3.

@@ -54,7 +54,8 @@ The workload takes 248 cycles a line with four lanes (limit 864) and 277 with
 three (limit 1,120). The directed cases were drawn for four lanes, and
 whether each still reaches its hazard with three lanes has not been checked.
 ``signoff run signoff/ludwigite.toml --only lock,design,bench,mutants,coverage``
-passes on the new RTL (mutants and coverage at four lanes).
+passes on the new RTL (mutants and coverage at four lanes), and so does the
+lane's full sign-off on the lane database built before the change (chip-4).
 
 Cell counts
 -----------
