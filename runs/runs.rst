@@ -109,3 +109,23 @@ um2. Records are in this folder under the run's name.
      - 0
      - see record
      - see record
+   * - lanes-3
+     - 9f5c342
+     - both, ``LANES`` 3
+     - synthesis and bench only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - see record
+   * - chip-4
+     - 8d658d5
+     - ludwigite
+     - routed, four change rounds, GDS, full sign-off (FAIL, levels)
+     - -0.304
+     - -0.304
+     - +0.028
+     - 0
+     - see record
+     - 895,704

@@ -11,30 +11,31 @@ and four hardened lane partitions.
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
 The design is **not signed off**. The lane signs off: its full run gives
-SIGNOFF PASS (run signoff-1). The chip is routed, filled and sealed, and its
-full sign-off run fails on electrical limits, one group of setup paths, clock
-pin slew, the equivalence of two lanes' scan inputs, and DRC markers at the
-bond pads and inside the lanes (run chip-3). Each miss
+SIGNOFF PASS (runs signoff-1 and chip-4). The chip is routed, filled and
+sealed, and its full sign-off run (chip-4) ends in SIGNOFF FAIL: one setup
+path, three electrical pins, four clock pins, the Metal2 density of six
+windows and the pad rule Pad.fR stay open, and the levels check does not
+find the lane's passing run, whose cause is not found. Each miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
-a57689b.
+a57689b, and the later `LANES` change keeps the four-lane logic equal.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.245 ns; chip -1.633 ns on 11 scan-head paths from cam_data, all other paths met | signoff-1, 5751d58; chip-3, f30f3f2 |
-| Hold | no negative slack at slow and fast | lane +0.024 ns; chip met in every mode and corner | signoff-1; chip-3 |
-| Flat timing across the levels | no negative slack | func slow -1.689 ns (152 endpoints), every other mode and corner met | chip-3, `make flat-timing` |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.245 ns; chip -0.304 ns on one path (core reset through placement buffers to bank 2's clock gate enable), every other path met | signoff-1, 5751d58; chip-4, 8d658d5 |
+| Hold | no negative slack at slow and fast | lane +0.024 ns; chip met in every mode and corner | signoff-1; chip-4 |
+| Flat timing across the levels | no negative slack | func slow -1.488 ns (123 endpoints, cam_data into the lanes' first scan flip-flops), every other mode and corner met | chip-4, `make flat-timing` |
 | Line time | at most 864 cycles a line on sorter images | 248 cycles (bench workload) | signoff-1, runs/signoff.csv |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL, and for every lane and bank on the chip's final netlist | `make latency`, `make latency-chip`, chip-3 |
-| Utilization | 50% | 54.0% placed, counted flat with the lanes' cells | chip-3 |
-| Cells | about 31,000 | 60,092 at synthesis (lanes 4 x 5,604, top 37,676) | trial-1, 3d7bdef |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02%; chip VDD 1.07%, VSS 0.34% | signoff-1; chip-3 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver); chip LVS clean (21 of 21), DRC 847 pad-rule and 649 minimum-area markers | signoff-1; chip-3 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-3 |
-| Scan | eight chains, balanced within 10% | 1,351 and 1,350 flip-flops, bit for bit on the final netlists | chip-3, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-1, 5751d58 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, see `signoff/pending` | chip-3, f30f3f2 |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL, and for every lane and bank on the chip's final netlist | `make latency`, `make latency-chip`, chip-4 |
+| Utilization | 50% | 54.0% placed, counted flat with the lanes' cells | chip-4, `make check-floorplan` |
+| Cells | about 31,000 | 60,092 at synthesis with four lanes (lanes 4 x 5,604, top 37,676); 57,778 with three | trial-1, 3d7bdef; lanes-3, 9f5c342 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02%; chip VDD 0.87%, VSS 0.28% | signoff-1; chip-4 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver); chip LVS clean (21 of 21), DRC open on six Metal2 density windows (23.6 to 25.0% against 25%) and 847 Pad.fR markers at the bond pads | signoff-1; chip-4 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-4 |
+| Scan | eight chains, balanced within 10% | 1,351 and 1,350 flip-flops, bit for bit on the final netlists | chip-4, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chip-4 (lane run), 8d658d5 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL (levels), with setup, electrical, clocks and DRC open, see `signoff/pending` | chip-4, 8d658d5 |
 
 ## Layout of the repository
 
@@ -63,7 +64,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks with mutants and coverage, the lane flow to global placement, early checks and the floorplan check |
-| `make bench` | every chip bench run under Verilator |
+| `make bench` | every chip bench run under Verilator (`LANES=3` for the three-lane build) |
 | `make lane-bench` | the lane's own bench |
 | `make latency` | the bank-latency simulation on the RTL |
 | `make latency-chip` | the bank-latency simulation on the chip's final netlist |
@@ -89,33 +90,39 @@ chip showed that the reset synchronizers needed a test-mode reset. The core is
 2,298.24 um square and the die 3,000 um square, from 50% utilization at the
 floorplan counted flat (standard cells of the top and the lanes, the SRAMs and
 the monitor, over the core area). After freeze an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Commit 9f5c342 made `LANES` a
+working parameter, as the specification asks. Its four-lane logic was proven
+equal to the frozen RTL in Yosys (run lanes-3), and the chip databases of
+chip-4 were built from the frozen RTL.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- Chip timing. Eleven paths from `cam_data` to the first flip-flop of a scan
-  chain miss the camera crossing bound by up to 1.63 ns at the slow corner,
-  because the shift-mode hold repair put delay cells on them. Flat timing,
-  which times the lanes from their own gates, shows the same group at
-  -1.689 ns.
-- Chip electrical limits. Long nets from the hub to the lanes' inputs and to
-  bank 3 exceed the slew and capacitance limits (111 pins at the slow corner),
-  and two clock pins in bank 3 exceed 150 ps of slew at the typical corner.
-  Placement left strings of `buf_1` on these nets that the change round could
-  not rebuild.
-- Chip equivalence. The eastern lanes' `scan_in` pins are stitched after top
-  flip-flops, so they differ from the synthesized netlist, where they take
-  `cam_data[1]` and `cam_data[3]`.
-- Chip DRC. The kit's recommended pad rules (Pad.fR) mark where the bond pad
-  cells meet the pad cells, and minimum-area rules mark short wires inside the
-  lanes' cells that the lane's own DRC run does not show. The cause of the
-  second is not found yet.
+- Chip setup. One path from the core reset synchronizer through a string of
+  `buf_1` from placement to bank 2's clock gate enable misses by 0.30 ns at
+  the slow corner. Flat timing, which times the lanes from their own gates,
+  misses by 1.49 ns from `cam_data` into each lane's first scan flip-flop,
+  because the lane's own flow put hold delay cells on its `scan_in` path that
+  the lane's timing view does not show.
+- Chip electrical limits. Two SRAM address pins of bank 3 and one buffer stay
+  over their limits, and four clock pins of banks 1 and 3 exceed 150 ps of
+  slew at the typical corner. Bank 3's logic stands up to 600 um from its
+  SRAM pins, because the strip between the west bank column and the lanes is
+  about 110 um wide.
+- Chip DRC. Six Metal2 800 um windows over the lanes and the hub stay just
+  under 25% (23.6 to 25.0%) after the fill was made denser. Sign-off counts
+  the pad rule Pad.fR where the kit's bond pad meets the pad cells, although
+  its notes say that it does not, and the cause was not found.
+- Sign-off levels. The chip's run does not find the lane's passing run of the
+  same GDS, although its drc and lvs checks take the lane as passed from it.
+  The cause was not found.
 - Clock skew across the levels. The lanes' port registers are clocked up to
-  0.59 ns after the mean of the registers they talk to (`make clock-skew`).
-- The chip is twice the planned cell count. `LANES` is 4, and three lanes are
-  not implemented.
+  0.61 ns from the mean of their group (`make clock-skew`).
+- The chip is twice the planned cell count. Three lanes are implemented in
+  the RTL and pass the bench, and would give 57,778 cells against 60,092, but
+  the chip is built with four lanes: the outline, floorplan, chains and the
+  routed chip assume them.
 - The lane's mutant bar is met with its own bench, which sign-off does not
   count at a release, where the figure is 24 of 30.
 - The lane takes about 12 cycles for a run that continues an object, against
