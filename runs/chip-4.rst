@@ -115,11 +115,12 @@ Hold is met in every mode and corner (+0.028 ns at the fast corner, +0.211 ns
 at the slow one). Static IR drop is 0.87% on VDD and 0.28% on VSS. The record
 wrote the chip's figures to ``runs/signoff.csv``.
 
-The levels check finds no run of the lane that judged its GDS, although the
-lane's full run of that GDS passed with every input unchanged (its
-``report.json`` hashes match the files), and the drc and lvs checks of the
-same chip run take the lane as passed from that run. The cause was not found,
-and the item stands in ``signoff/pending``.
+The levels check finds no run of the lane that judged its GDS. The chip's run
+was started by hand while the lane's own run was still going, and that run
+empties ``build/signoff/lw_lane`` first, so the check read no lane report.
+Run afterwards with the lane's report in place,
+``signoff run signoff/ludwigite.toml --only levels`` passes (1 of 1 items).
+``make signoff`` runs the lane first and the chip after it.
 
 DRC
 ---

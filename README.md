@@ -14,8 +14,9 @@ The design is **not signed off**. The lane signs off: its full run gives
 SIGNOFF PASS (runs signoff-1 and chip-4). The chip is routed, filled and
 sealed, and its full sign-off run (chip-4) ends in SIGNOFF FAIL: one setup
 path, three electrical pins, four clock pins, the Metal2 density of six
-windows and the pad rule Pad.fR stay open, and the levels check does not
-find the lane's passing run, whose cause is not found. Each miss
+windows and the pad rule Pad.fR stay open. The levels check failed only
+because that run was started before the lane's own run had finished, and
+passes on its own with the lane's finished run in place. Each miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
 a57689b, and the later `LANES` change keeps the four-lane logic equal.
 
@@ -114,9 +115,10 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   under 25% (23.6 to 25.0%) after the fill was made denser. Sign-off counts
   the pad rule Pad.fR where the kit's bond pad meets the pad cells, although
   its notes say that it does not, and the cause was not found.
-- Sign-off levels. The chip's run does not find the lane's passing run of the
-  same GDS, although its drc and lvs checks take the lane as passed from it.
-  The cause was not found.
+- Sign-off levels. The chip's run in chip-4 was started while the lane's own
+  run was still writing its report, so it found no lane run. With the lane's
+  run finished, `signoff run signoff/ludwigite.toml --only levels` passes.
+  `make signoff` runs the two in order.
 - Clock skew across the levels. The lanes' port registers are clocked up to
   0.61 ns from the mean of their group (`make clock-skew`).
 - The chip is twice the planned cell count. Three lanes are implemented in
