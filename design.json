@@ -6,6 +6,7 @@
     "rtl/lw_reset_sync.sv",
     "rtl/lw_clock_gate.sv",
     "rtl/lw_sram_512x32.sv",
+    "rtl/lw_sram_1024x32.sv",
     "rtl/lw_sram_512x64.sv",
     "rtl/lw_clock.sv",
     "rtl/lw_cam_in.sv",
@@ -70,7 +71,7 @@
   "spec": "doc/plan.rst",
   "model": "model/lw_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "lw_lane",
     "lw_monitor"

@@ -4,6 +4,7 @@
     "rtl/lw_pkg.sv",
     "rtl/lw_clock_gate.sv",
     "rtl/lw_sram_512x32.sv",
+    "rtl/lw_sram_1024x32.sv",
     "rtl/lw_lane.sv"
   ],
   "inc": [],
@@ -61,7 +62,7 @@
   "spec": "doc/plan.rst",
   "model": "model/lw_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -53,12 +53,13 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - With three lanes the five-line ring needs 160 words, and a four-lane
        checkerboard strip needs 386 run records against 384 words.
      - high
-     - The map follows ``LANES``. With four lanes the ring is words 0 to 119
-       and two 196-run halves follow, and with three lanes the 1,024-word
-       line buffer holds a 160-word ring and two 432-run halves. A line with
-       more runs is dropped before its phase and counted.
-     - bench ``dense`` at both lane counts; synthesis at ``LANES`` 4 and 3
-       (trial-1, lanes-3)
+     - The map follows ``LANES``. The chip's three lanes each have the
+       1,024-word line buffer, which holds a 160-word ring and two 432-run
+       halves. In the four-lane variant the 512-word buffer holds a 120-word
+       ring and two 196-run halves. A line with more runs in a strip is
+       dropped before its phase and counted.
+     - bench ``dense`` at both lane counts; synthesis at ``LANES`` 3 and 4
+       (lanes-3)
    * - DR-6
      - Two checkerboard rows take about 27 line periods to settle, and the
        ring overflows while the camera cannot be stopped.
@@ -104,17 +105,19 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - high
      - East column R270, west column R90, reached by vertical TopMetal1 straps
        through Via4 and TopVia1 stacks.
-     - chip-4 sign-off: grid 11 of 11 and macros 15 of 15 pass with both
-       columns in place; floorplan targets check
+     - sign-off of the four-lane chip-4: grid 11 of 11 and macros 15 of 15
+       pass with both columns in place; floorplan targets check
    * - DR-12
      - The hub does not fit a 300 um crossing, and the longest lane-to-bank
        path is 2.0 mm, not 1.3 mm.
      - medium
-     - The centre is about 500 um wide and lanes about 580 um square. The
-       longest path is stated as 2.0 mm. Measured at the floorplan it is
-       2.9 mm (lane 0 to the far end of bank 2), still one registered hop.
-     - chip placement runs trial-1 and trial-2; routed lengths and slacks of
-       chip-4 in the floorplan note (longest 3.2 mm, slack 3.5 ns and more)
+     - The centre cross is 440 um wide and the three lanes 651.84 um square,
+       which leaves about 86 um between the lanes and the bank macros for the
+       bank controllers. The longest path is stated as 2.0 mm. Measured at
+       the floorplan it is 3.2 mm (lane 0 to the far end of bank 2 and lane 2
+       to the far end of bank 0), still one registered hop.
+     - floorplan targets check (lane places and the free south-west quarter);
+       routed lengths and slacks in the floorplan note
    * - DR-13
      - One run touches 18 objects. Sixteen unions fill the queue, the engine
        waits for the lane's run boundary, and the lane waits for a queue entry.

@@ -47,7 +47,7 @@ start before the 384th byte ends the line, which is then dropped and counted in
 ``DROP_LINES``. ``cam_valid`` may be low for any number of cycles inside a line.
 
 The camera port is never stopped. A line is dropped whole when, at its start,
-some lane has no free slot in its mask ring, when it has more than 196 runs in
+some lane has no free slot in its mask ring, when it has more than 432 runs in
 any strip, or while the camera or core domain is in reset.
 
 Descriptor port
@@ -95,19 +95,19 @@ rises, and for at least one ``spi_sclk`` period between frames.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-=================================  ======================  ===========  ==============
-Ports                              Delay outside the chip  Load         Clock
-=================================  ======================  ===========  ==============
+=================================  ======================  ============  ==============
+Ports                              Delay outside the chip  Load          Clock
+=================================  ======================  ============  ==============
 cam_data, cam_valid,               input 1.0 ns min,       board driver  cam_clk at the pin
 cam_line_start                     4.5 ns max
-desc_data, desc_valid              output 0.0 ns min,      10 pF        desc_clk at the pin
+desc_data, desc_valid              output 0.0 ns min,      10 pF         desc_clk at the pin
                                    7.8 ns max
-desc_ready                         input 0.0 ns min,                    desc_clk at the pin
+desc_ready                         input 0.0 ns min,                     desc_clk at the pin
                                    7.8 ns max
-spi_cs_n, spi_mosi                 input 0 ns min, 40 ns                spi_sclk at the pin
-spi_miso                           output 0 ns min, 45 ns  10 pF        spi_sclk at the pin
-status, irq                        20 ns max delay         10 pF        none
-=================================  ======================  ===========  ==============
+spi_cs_n, spi_mosi                 input 0 ns min, 40 ns                 spi_sclk at the pin
+spi_miso                           output 0 ns min, 45 ns  10 pF         spi_sclk at the pin
+status, irq                        20 ns max delay         10 pF         none
+=================================  ======================  ============  ==============
 
 Board drivers are no stronger than ``sg13g2_buf_4`` and every output carries
 10 pF. In shift mode the scan inputs and ``scan_en`` settle 10 ns after the
@@ -138,7 +138,7 @@ Address  Name         Access  Reset    Function
 0x07     BUSY_LO      R/C     0        cycles with a phase or settle in progress, 15:0
 0x08     BUSY_HI      R/C     0        bits 31:16 (shadow)
 0x09     DROP_LINES   R/C     0        lines dropped for ring room, short length or reset
-0x0A     DROP_ROWS    R/C     0        lines dropped for more than 196 runs in a strip
+0x0A     DROP_ROWS    R/C     0        lines dropped for more than 432 runs in a strip
 0x0B     LABEL_OVF    R/C     0        runs that took label 0
 0x0C     DESC_DROP    R/C     0        descriptors dropped at a full queue
 0x0D     CURVE_DROP   R/C     0        points and edge events dropped
@@ -216,7 +216,7 @@ Two lanes' seam reports name the same pair of roots    The union is performed on
 Lane partition
 --------------
 
-The lane is hardened once and placed four times. Its ``req_``, ``rsp_``,
+The lane is hardened once and placed three times. Its ``req_``, ``rsp_``,
 ``mask_`` and ``row_`` ports are registered at its pins, on the ungated clock.
 
 ==============  ====  =====  ====================================================
@@ -228,14 +228,14 @@ scan_en         in    1      scan shift enable
 scan_mode       in    1      test mode, clock gate test enable
 scan_in         in    1      chain input
 scan_out        out   1      chain output
-cfg_index       in    2      lane number; strip base column is 768 times it
+cfg_index       in    2      lane number; strip base column is 1,024 times it
 mask_valid      in    1      a strip word is offered
-mask_word       in    5      word index 0 to 23
+mask_word       in    5      word index 0 to 31
 mask_data       in    32     word, bit j is strip column 32 ``mask_word`` + j
 mask_commit     in    1      the line being written is kept
 mask_abort      in    1      the line being written is dropped
 mask_room       out   1      the ring has a free slot
-mask_overfull   out   1      the line being written has over 196 runs
+mask_overfull   out   1      the line being written has over 432 runs
 row_start       in    1      a phase starts
 row_empty       in    1      the phase is empty (after dropped lines)
 row_tag         in    2      phase tag

@@ -4,10 +4,10 @@ Ludwigite-OSU specification
 Ludwigite-OSU labels the connected components of a binary line-scan mask and
 reports each finished object, together with the split lines that cut touching
 objects apart at their necks. A 3,072-pixel line arrives from the camera FPGA on
-the west edge. Four lanes, each owning a 768-column strip, label the line
+the west edge. Three lanes, each owning a 1,024-column strip, label the line
 against the previous one, and byte-serial descriptors leave on the east edge
 towards the ejector controller. The chip is built in IHP SG13G2 with a 60-pad
-ring, one hardened partition (the lane, placed four times) and a flat top level
+ring, one hardened partition (the lane, placed three times) and a flat top level
 that holds the eight bank macros, the crossbar and the row engines.
 
 The ports, the register map and the transfer rules at every boundary are given
@@ -24,9 +24,9 @@ diagonally (8-connectivity): a current run ``[s, e]`` touches a previous run
 ``[ps, pe]`` when ``ps <= e + 1`` and ``pe >= s - 1``. An object is a connected
 component of foreground pixels.
 
-Lane k owns columns ``768k`` to ``768k + 767``. A run that crosses a strip
-boundary (a seam) is two lane runs, one in each strip, which the seam logic of
-the engine joins again.
+Lane k owns columns ``1024k`` to ``1024k + 1023``, so the strip boundaries
+(seams) are at columns 1,024 and 2,048. A run that crosses a seam is two lane
+runs, one in each strip, which the seam logic of the engine joins again.
 
 Row processing
 --------------
@@ -37,7 +37,7 @@ when every lane holds the row's mask and the previous settle has ended.
 Row phase
 ~~~~~~~~~
 
-Each lane reads its 24 mask words, extracts the runs of its strip from left to
+Each lane reads its 32 mask words, extracts the runs of its strip from left to
 right and matches every current run against the previous row's run records,
 which it keeps in its line buffer. For every previous run that a current run
 touches, the lane finds its root by reading component records from the banks.
@@ -71,11 +71,11 @@ When every lane has reported the end of its row work and every bank and the
 curvature unit are idle, the seam-and-retire engine settles the row in this
 order.
 
-#. Seam joins. For each of the three seams the engine compares the edge reports
+#. Seam joins. For each of the two seams the engine compares the edge reports
    of the two lanes (see `Seam reports`_), sends the concave points found across
    the seam to the curvature unit, and performs the seam unions directly, so
    that they never wait for room in the union queue. Lane 0's left reports and
-   lane 3's right reports are ignored.
+   lane 2's right reports are ignored.
 #. Unions. Every queued union is performed (see `Unions`_), and each one is
    sent to the curvature unit as a rename ``(child, survivor)``.
 #. Compression. Each label that became a child in this batch gets its final
@@ -155,15 +155,16 @@ Memories and formats
 Line buffer
 ~~~~~~~~~~~
 
-Each lane has one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` line buffer.
+Each lane has one ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` line buffer of 1,024
+words, 416.64 x 336.46 um, behind the wrapper ``lw_sram_1024x32``.
 
-=============  ====================================================
+=============  =======================================================
 Words          Contents
-=============  ====================================================
-0 to 119       mask ring: five strip lines of 24 words (slot s at 24s)
-120 to 315     run records, half A (196 runs)
-316 to 511     run records, half B (196 runs)
-=============  ====================================================
+=============  =======================================================
+0 to 159       mask ring: five strip lines of 32 words (slot s at 32s)
+160 to 591     run records, half A (432 runs)
+592 to 1023    run records, half B (432 runs)
+=============  =======================================================
 
 Mask word ``w`` of a strip line holds strip columns ``32w`` to ``32w + 31``,
 with column ``32w`` in bit 0. The current and previous halves alternate every
@@ -277,7 +278,7 @@ are posted and get no response.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The crossbar joins five requesters (the four lanes and the engine, requester 4)
+The crossbar joins four requesters (the three lanes and the engine, requester 3)
 to four banks. Each bank has a round-robin arbiter that holds a requester's
 request until it is granted and never grants the same requester two cycles
 running while another waits, so a requester has one request in flight to a bank
@@ -287,7 +288,7 @@ and the order of requests from one requester to one bank is kept.
 Edge   Stage                                         Place
 =====  ============================================  =====================
 0      request register                              requester port
-1      arbitration and 5:1 select, bank input reg.   hub, bank controller
+1      arbitration and 4:1 select, bank input reg.   hub, bank controller
 2      macro samples address and control             macro pins
 3      read register                                 macro pins
 4      response select, response register            hub, requester port
@@ -387,7 +388,7 @@ Labeling never waits on the descriptor port, and the camera is never stopped.
   free slot. If one has not, the whole line is dropped, counted in
   ``DROP_LINES``, and ``STATUS.line_drop`` is set.
 * While a line is written, each lane counts the runs of its strip. A line with
-  more than 196 runs in any strip is dropped for all lanes before its phase
+  more than 432 runs in any strip is dropped for all lanes before its phase
   starts, counted in ``DROP_ROWS``, and ``STATUS.row_drop`` is set. A dropped
   line has sent no bank request, so no object is changed by it.
 * A line that ends before its 384th byte is dropped in the same way and counted
@@ -405,9 +406,9 @@ Throughput
 ----------
 
 At 100,000 lines/s a line has 1,149 core cycles. The requirement is an average
-of at most 864 cycles a line on sorter images. A sparse sorter line costs about
-24 word cycles, 6 cycles a run, 20 to 25 cycles a union and 8 cycles a retire
-candidate, or 300 to 450 cycles. The figure is taken from ``LINES`` and
+of at most 1,120 cycles a line on sorter images. A sparse sorter line costs a
+lane about 32 word cycles and 6 cycles a run, and the settle 20 to 25 cycles a
+union and 8 cycles a retire candidate. The figure is taken from ``LINES`` and
 ``BUSY`` (cycles from a phase's start to the end of its settle) as ``BUSY`` over
 ``LINES``.
 
@@ -417,11 +418,11 @@ Units
 ================  =====  ====================================================
 Unit              Count  Function
 ================  =====  ====================================================
-lw_lane           4      mask ring, run extraction, matching, line buffer,
+lw_lane           3      mask ring, run extraction, matching, line buffer,
                          request port, seam reports, join and split points
 lw_bank           4      request register, read-modify-write pipeline, two
                          512x64 macros, edge events
-lw_xbar           1      5x4 crossbar, per-bank round-robin arbitration,
+lw_xbar           1      4x4 crossbar, per-bank round-robin arbitration,
                          response return
 lw_seam           1      row sequencer, seam joins, unions, compression,
                          retirement, free list, label queues
@@ -437,18 +438,21 @@ ludwigite         1      chip: pad ring, core and process monitor
 ================  =====  ====================================================
 
 SRAMs, clock gates and synchronizers are instantiated only inside the wrappers
-``lw_sram_512x32``, ``lw_sram_512x64``, ``lw_clock_gate`` and ``lw_sync``. The
-process monitor ``lw_monitor`` is a black box with its own LEF, Liberty for the
-three corners and a behavioural model.
+``lw_sram_1024x32``, ``lw_sram_512x32``, ``lw_sram_512x64``, ``lw_clock_gate``
+and ``lw_sync``. The process monitor ``lw_monitor`` is a black box with its own
+LEF, Liberty for the three corners and a behavioural model.
 
 Lane count
 ~~~~~~~~~~
 
-The parameter ``LANES`` (4 or 3) sets the strip width (3,072 / ``LANES``), the
-words of a strip line, the seams and the line buffer. With three lanes each
-strip is 1,024 columns, the line buffer is ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
-(words 0 to 159 hold five 32-word lines, and two halves of 432 runs follow), and
-the line budget becomes 1,120 cycles.
+The parameter ``LANES`` in ``lw_pkg`` is 3, and the chip is built with three
+lanes. It sets the strip width (3,072 / ``LANES``), the words of a strip line,
+the seams, the line buffer and its map, the crossbar's requesters and the
+engine's requester number (``LANES``). Defining ``LW_LANES=4`` gives the
+four-lane variant, which the bench runs and the flow does not build. It has
+768-column strips of 24 words, three seams, the 512-word
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind ``lw_sram_512x32`` (a 120-word ring
+and two halves of 196 runs), five requesters and a line budget of 864 cycles.
 
 Seam reports
 ~~~~~~~~~~~~
@@ -511,9 +515,10 @@ reset does at the ports is given in :doc:`interface`.
 
 The modes are func and shift. In shift, ``test_mode`` is 1, every domain is
 clocked by ``clk_core`` at 25 MHz, ``scan_en`` is a timed input, and eight
-chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k (0 to 3)
-passes through lane k's own chain, and chains 4 to 7 hold top flip-flops only,
-balanced within 10%. Lanes and banks each have a clock gate with a test enable.
+chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k (0 to 2)
+passes through lane k's own chain, and chains 3 to 7 hold top flip-flops only.
+The top flip-flops are shared out so that the eight chains are balanced within
+10%. Lanes and banks each have a clock gate with a test enable.
 In shift the reset synchronizers' stages are reset from ``rst_n`` alone,
 because the soft reset bits are scan flip-flops, and ``spi_cs_n`` must be held
 low, because it clears the SPI frame registers while high. A lane's port registers are on its ungated clock, and its gate also opens for a
@@ -525,34 +530,34 @@ Floorplan
 The core is 2,298.24 um square and the die 3,000 um square. The core outline
 is fixed at RTL freeze.
 
-The core follows from the synthesized cell area at 50% utilization, counted as
-the specification counts it: standard cells of the top and the lanes, the SRAMs
-and the monitor, over the core area.
+The side was set from the synthesized cell area of the four-lane design at 50%
+utilization and rounded up to 2,298.24 um, a whole number of sites and rows,
+and it is kept for three lanes. Utilization is counted as the specification
+counts it: standard cells of the top and the lanes, the SRAMs and the monitor,
+over the core area.
 
-====================================  ==============
-Item                                  Area (mm2)
-====================================  ==============
-top standard cells                    0.613
-four lanes' standard cells            0.353
-eight 512x64 bank macros              1.201
-four 512x32 line buffers              0.319
-monitor                               0.123
-total                                 2.609
-core at 50%                           5.217 (2,284 um square)
-====================================  ==============
+======================================  ==============
+Item                                    Area (um2)
+======================================  ==============
+top standard cells                      589,927
+three lanes' standard cells             325,530
+eight 512x64 bank macros                1,200,819
+three 1024x32 line buffers              420,548
+monitor                                 122,500
+total                                   2,659,324
+======================================  ==============
 
-The side is rounded up to 2,298.24 um, a whole number of sites and rows. The
-pinwheel alone (keep-out, west column and north row with 10 um gaps) needs
-only 2,230 um, so area sets the size. Around the core each side has a 31 um
-ring channel, the 180 um pad cells, and 140 um for the 70 um bond pads and the
-seal ring, which gives the 3,000 um die. At the floorplan the utilization is
-50.5%, and scan brought the placed figure to 54.5% (run trial-2). Counted with
-each lane by its outline instead, the placed figure is 66.8%.
+At synthesis the three-lane chip fills 50.3% of the 5,281,907 um2 core. The
+pinwheel alone (keep-out, west column and north row with 10 um gaps) needs only
+2,230 um, so area and not the macros sets the size. Around the core each side
+has a 31 um ring channel, the 180 um pad cells, and 140 um for the 70 um bond
+pads and the seal ring, which gives the 3,000 um die.
 
-The lane is 595.20 um square. Its 88,535 um2 of cells at synthesis and the
-79,720 um2 line buffer fill 49.8% of its core, and scan and repair bring the
-placed lane to 56.7% (run trial-1). At the 580 um first planned, the placed
-lane reached 60.2%.
+The lane is 651.84 um square, and its core is inset by 5.28 um at the sides
+and 7.56 um at the top and bottom. Its 108,510 um2 of cells at synthesis and
+the 140,183 um2 line buffer fill 60.9% of the core, of which the line buffer
+alone fills 34.3%. The line buffer stands in the lane's north-west corner in
+R0, with its pins facing into the lane.
 
 The eight bank macros stand along the core edges in a pinwheel, each pair with
 its pins facing the centre. Bank 0 is a row of two R0 macros along the north
@@ -561,22 +566,27 @@ keep-out. Banks 1 and 3 are columns of two macros, R270 on the east edge and R90
 on the west edge, the west column starting above the keep-out. A 100 um gap
 between the two macros of each bank passes the pad signals and the clock trunk.
 
-The four lanes stand in the corners of the interior: lane
-0 north-west, lane 1 north-east, lane 2 south-west and lane 3 south-east. The
-cross between them is about 500 um wide. Its centre holds the hub (crossbar,
-engine and curvature unit, about 7,400 cells), and its arms carry each bank's
-wires from the hub to its controller. The camera input is just inside the west
-column, the formatter inside the east column and the SPI registers below the
-north row. The south-west corner holds the 350 x 350 um monitor keep-out, a hard
-placement blockage with routing blockages on Metal1 to Metal5.
+The three lanes stand in corners of the interior: lane 0 north-west (R0), lane
+1 north-east (MY) and lane 2 south-east (R180). Lane 0 is laid out for its
+corner, with the line buffer outward and the ports toward the centre, and the
+other two are its mirrored and rotated copies. The cross between the lanes is
+440 um wide, which leaves strips of about 86 um between the lanes and the bank
+macros for the bank controllers. The centre of the cross holds the hub
+(crossbar, engine and curvature unit, about 16,600 cells at synthesis), and its
+arms carry each bank's wires from the hub to its controller. The south-west
+quarter above the keep-out holds no lane and is left to the camera capture,
+next to the west column, and to part of the hub. The formatter is inside the
+east column and the SPI registers below the north row. The south-west corner
+holds the 350 x 350 um monitor keep-out, a hard placement blockage with routing
+blockages on Metal1 to Metal5.
 
-Any pinwheel puts one bank's far end in the corner opposite some lane, about
-the core side plus 300 um away. Measured at the floorplan from the lanes' port
-pins to the far end of each bank's pin edge, the longest path is lane 0 to bank
-2, 2,844 um for requests and 2,882 um for responses, longer than the 2.0 mm
-first estimated. Each hop has a full cycle, since requests and responses are
-registered at both ends. The routed length and slack of every lane-to-bank path
-are given in :doc:`floorplan`.
+Any pinwheel puts one bank's far end in the corner opposite some lane. Measured
+at the floorplan from the lanes' port pins to the far end of each bank's pin
+edge, the longest paths are lane 0 to bank 2 and lane 2 to bank 0, 2,889 um for
+requests and 3,185 um for responses, longer than the 2.0 mm first estimated.
+Each hop has a full cycle, since requests and responses are registered at both
+ends. The routed length and slack of every lane-to-bank path are given in
+:doc:`floorplan`.
 
 Power
 -----

@@ -10,7 +10,7 @@ set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # black boxes
 set files $::env(RTL_FILES)
 read_liberty -lib $liberty
-read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 if {$level eq "ludwigite"} {
     read_verilog -lib $kit/sg13g2_io/verilog/sg13g2_io.v
@@ -65,7 +65,7 @@ opt_clean -purge
 tee -o $reports/synth_check.txt check
 check -assert -mapped
 set sram_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-set line_buffer_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set line_buffer_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 tee -o $reports/synth_stat.txt stat -top $level -liberty $liberty -liberty $sram_liberty -liberty $line_buffer_liberty
 
 design -save mapped

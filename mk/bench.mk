@@ -1,8 +1,8 @@
-# LANES=3 builds the three-lane chip, which reads its own cases
-LANES ?= 4
-BENCH_DIR := build/bench$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
-BENCH_CASES_DIR := tests/cases$(if $(filter-out 4,$(LANES)),/lanes$(LANES))
-BENCH_DEFINES := $(if $(filter-out 4,$(LANES)),-DLW_LANES=$(LANES))
+# LANES=4 builds the four-lane variant, which reads its own cases
+LANES ?= 3
+BENCH_DIR := build/bench$(if $(filter-out 3,$(LANES)),_lanes$(LANES))
+BENCH_CASES_DIR := tests/cases$(if $(filter-out 3,$(LANES)),/lanes$(LANES))
+BENCH_DEFINES := $(if $(filter-out 3,$(LANES)),-DLW_LANES=$(LANES))
 BENCH_RUNS := workload shapes dense labels stall resets spi
 BENCH_PERIOD ?= 8.70
 BENCH_THREADS ?= 2

@@ -17,7 +17,7 @@ FOURSTATE_MODELS := $(FOURSTATE_LIB)/sg13g2_io/verilog/sg13g2_io.v \
 	$(FOURSTATE_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(FOURSTATE_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(FOURSTATE_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(FOURSTATE_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(FOURSTATE_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
 	$(FOURSTATE_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	tb/lw_monitor_model.sv
 

@@ -8,7 +8,7 @@ SCANSHIFT_TIMEOUT := 300
 SCANSHIFT_MODELS := $(SCANSHIFT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SCANSHIFT_DIR)/cells.v \
 	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
 
 SCANSHIFT_FLAGS := -g2012 -DFUNCTIONAL -s scan_shift_tb
 
@@ -67,7 +67,8 @@ scanshift-bad: $(SCANSHIFT_DIR)/scan_shift.vvp $(SCANSHIFT_DIR)/cut.vvp $(SCANSH
 	done; \
 	[ $$caught -eq 2 ]
 
-# chip: eight chains from cam_data to desc_data, lanes inside chains 0 to 3
+# chip: eight chains from cam_data to desc_data, lane k inside chain k for the
+# three lanes and top flip-flops only in chains 3 to 7
 SCANSHIFT_CHIP_DIR := build/scanshift_chip
 SCANSHIFT_CHIP_NETLIST ?= build/ludwigite/7_final.v
 SCANSHIFT_CHIP_LANE ?= $(SCANSHIFT_NETLIST)
@@ -77,7 +78,7 @@ SCANSHIFT_CHIP_MODELS := $(SCANSHIFT_LIB)/sg13g2_io/verilog/sg13g2_io.v \
 	$(SCANSHIFT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SCANSHIFT_CHIP_DIR)/cells.v \
 	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
 	$(SCANSHIFT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	tb/lw_monitor_model.sv
 

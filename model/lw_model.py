@@ -29,7 +29,7 @@ def set_lanes(lanes):
     HALF_RUNS = (buffer_words - RING_LINES * STRIP // 32) // 2
 
 
-set_lanes(int(os.environ.get("LW_LANES", "4")))
+set_lanes(int(os.environ.get("LW_LANES", "3")))
 
 
 def saturate(value, limit):

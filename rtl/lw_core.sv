@@ -339,11 +339,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   );
 
   // lane 3
-  // the default build leaves LW_LANES undefined and lane 3 outside any
-  // generate block, so that its path stays u_core.u_lane3 for the flow scripts
-`ifdef LW_LANES
   if (LANES == 4) begin : g_lane3
-`endif
   lw_lane u_lane3 (
     .clk_core      (clk_core),
     .rst_n         (rst_core_n),
@@ -385,9 +381,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .lbl_label     (lbl_label[43:33]),
     .lbl_ready     (lbl_ready[3])
   );
-`ifdef LW_LANES
   end
-`endif
 
   // points go to the curvature unit and are never stalled
   always_comb begin

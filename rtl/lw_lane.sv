@@ -351,9 +351,6 @@ module lw_lane (
   end
 
   // line buffer
-  // the default build keeps the 512-word macro outside any generate block,
-  // so that its path stays u_buffer as in the flow's databases
-`ifdef LW_LANES
   if (BUFFER_WORDS == 1024) begin : g_buffer
     lw_sram_1024x32 u_buffer (
       .clk    (gclk),
@@ -364,18 +361,15 @@ module lw_lane (
       .rdata  (buffer_rdata)
     );
   end else begin : g_buffer
-`endif
-  lw_sram_512x32 u_buffer (
-    .clk    (gclk),
-    .enable (buffer_enable),
-    .write  (buffer_write),
-    .addr   (buffer_address),
-    .wdata  (buffer_wdata),
-    .rdata  (buffer_rdata)
-  );
-`ifdef LW_LANES
+    lw_sram_512x32 u_buffer (
+      .clk    (gclk),
+      .enable (buffer_enable),
+      .write  (buffer_write),
+      .addr   (buffer_address),
+      .wdata  (buffer_wdata),
+      .rdata  (buffer_rdata)
+    );
   end
-`endif
 
   always_ff @(posedge gclk) begin
     buffer_q <= buffer_rdata;

@@ -7,12 +7,12 @@ package lw_pkg;
   localparam int COL_BITS = 12;
 
   // lanes and line buffer map
-  // LW_LANES is given to the tools only for three lanes, and the default
-  // build leaves it undefined
+  // the chip is built with three lanes, and -DLW_LANES=4 gives the four-lane
+  // variant to the bench
 `ifdef LW_LANES
   localparam int LANES = `LW_LANES;
 `else
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 `endif
   localparam int STRIP_COLUMNS = LINE_PIXELS / LANES;
   localparam int STRIP_WORDS = STRIP_COLUMNS / 32;

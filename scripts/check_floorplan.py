@@ -4,7 +4,10 @@ import re
 import sys
 import tomllib
 
-LANE_UTILIZATION = (50.0, 60.0)
+# the line buffer takes 34.3% of the lane's core against 23.5% for the
+# 512-word one, so the window is moved up by 10.8 points to leave the
+# standard cells the same share of the core
+LANE_UTILIZATION = (61.0, 71.0)
 TOP_UTILIZATION = (45.0, 55.0)
 MACRO_CLEARANCE_UM = 5.0
 LANE_PORT_BITS = 396
@@ -18,11 +21,15 @@ LANE_PIN_SIDES = {
     "evt_": {"east", "south"},
     "lbl_": {"east", "south"},
     "row_": {"east", "south"},
-    "mask_": {"west"},
-    "cfg_": {"west"},
+    "mask_": {"south"},
+    "cfg_": {"south"},
+    "scan_": {"south"},
 }
 BANK_ORIENT = {"north": "R0", "south": "MX", "east": "R270", "west": "R90"}
-LANE_ORIENT = {"north-west": "R0", "north-east": "MY", "south-west": "MX", "south-east": "R180"}
+LANES = 3
+LINE_BUFFER = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+LANE_PLACES = {0: ("north-west", "R0"), 1: ("north-east", "MY"), 2: ("south-east", "R180")}
+FREE_QUARTER = "south-west"
 PAD_SIDES = {
     "west": ("cam_",),
     "east": ("desc_",),
@@ -31,7 +38,6 @@ PAD_SIDES = {
 }
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CHAINS = 8
-LANE_CHAINS = 4
 CHAIN_BALANCE = 0.10
 FIRST_STAGE = re.compile(r"sync[^/]*/meta|_reset/stage\W*0\W")
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
@@ -261,6 +267,7 @@ def lane_facts(database):
         outline = box(block, inst.getBBox())
         facts["macros"].append({
             "name": inst.getName(),
+            "master": inst.getMaster().getName(),
             "orient": inst.getOrient(),
             "quadrant": quadrant(outline, die),
             "pins_face": pins_facing(block, inst),
@@ -327,6 +334,8 @@ def check_lane(facts, limits):
     if len(facts["macros"]) != 1:
         failures.append(f"lane has {len(facts['macros'])} macros in place of its line buffer")
     for macro in facts["macros"]:
+        if macro["master"] != LINE_BUFFER:
+            failures.append(f"line buffer {macro['name']} is {macro['master']}, not {LINE_BUFFER}")
         if macro["orient"] != "R0" or macro["quadrant"] != "north-west" or macro["pins_face"] != "south":
             failures.append(f"line buffer {macro['name']} is {macro['orient']} in the {macro['quadrant']} "
                             f"with pins facing {macro['pins_face']}")
@@ -358,7 +367,7 @@ def check_chains(facts, lane_flops):
         failures.append(f"top has {len(chains)} scan chains, not {CHAINS}")
     for index, chain in enumerate(chains):
         lanes = [int(re.search(r"lane\D*(\d+)$", name).group(1)) for name in chain["lanes"]]
-        expected = [index] if index < LANE_CHAINS else []
+        expected = [index] if index < LANES else []
         if lanes != expected:
             held = ", ".join(chain["lanes"]) or "no lane"
             failures.append(f"scan chain {index} holds {held}" + (f", not lane {index}" if expected else ""))
@@ -402,12 +411,22 @@ def check_top(facts, lane_limits, lane_area):
         if bank["pins_face"] != opposite:
             failures.append(f"bank macro {bank['name']} has its pins facing {bank['pins_face']}")
 
-    if sorted(lane["quadrant"] for lane in facts["lanes"]) != sorted(LANE_ORIENT):
-        failures.append("the lanes do not fill the four corners of the core")
+    if len(facts["lanes"]) != LANES:
+        failures.append(f"top has {len(facts['lanes'])} lanes, not {LANES}")
     for lane in facts["lanes"]:
-        expected = LANE_ORIENT[lane["quadrant"]]
-        if lane["orient"] != expected:
-            failures.append(f"lane {lane['name']} in the {lane['quadrant']} is {lane['orient']}, not {expected}")
+        number = re.search(r"lane\D*(\d+)$", lane["name"])
+        index = int(number.group(1)) if number else None
+        if index not in LANE_PLACES:
+            failures.append(f"lane {lane['name']} has no place in the floorplan")
+            continue
+        place, orient = LANE_PLACES[index]
+        if lane["quadrant"] != place or lane["orient"] != orient:
+            failures.append(f"lane {lane['name']} is {lane['orient']} in the {lane['quadrant']}, "
+                            f"not {orient} in the {place}")
+    crowded = [lane["name"] for lane in facts["lanes"] if lane["quadrant"] == FREE_QUARTER]
+    if crowded:
+        failures.append(f"the {FREE_QUARTER} quarter, kept for the camera capture and the hub, holds "
+                        f"{', '.join(crowded)}")
     if facts["lane_supply_layers"] != [lane_limits["routing"]["top_supply_layer"]]:
         failures.append(f"the lane view's supply pins are on {', '.join(facts['lane_supply_layers']) or 'no layer'}")
 

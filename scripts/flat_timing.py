@@ -20,7 +20,7 @@ SETUP_CORNERS = ("slow_1p08V_125C",)
 HOLD_CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 SLEW_CORNER = "typ_1p20V_25C"
 SLEW_LIMIT = 0.150
-LANES = 4
+LANES = 3
 
 # share of the period, and floor in ns
 PORT_LIMIT = {"flop": (0.02, 0.300), "macro": (0.03, 0.500)}
@@ -56,6 +56,7 @@ class Session:
             "FLAT_LANE_NETLIST": args.lane_netlist,
             "FLAT_TOP_SPEF": args.top_spef,
             "FLAT_LANE_SPEF": args.lane_spef,
+            "FLAT_LANES": str(LANES),
             "FLAT_EXTRA_SDC": args.extra_sdc,
         }
         inputs = [str(SCRIPT), f"constraints/ludwigite_{mode}.sdc", f"views/lw_monitor_{corner}.lib",
@@ -156,6 +157,8 @@ def parse_result(path, problems):
             problems.append(f"{words[2]} instances of {words[1]} without timing view")
         elif key == "missing_instance":
             problems.append(f"no instance {words[1]}")
+        elif key == "extra_instance":
+            problems.append(f"{words[1]} is not one of the {LANES} lanes")
         elif key == "lane_not_flat":
             problems.append(f"{words[1]} linked to {words[2]} instead of the lane netlist")
         elif key == "physical_only":

@@ -19,7 +19,7 @@ set libraries [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
     $kit/sg13g2_io/lib/sg13g2_io_$io.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$sram.lib \
     views/lw_monitor_$corner.lib]
 set netlists [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST)]
 set sdc constraints/ludwigite_$mode.sdc
@@ -66,7 +66,7 @@ dict for {cell count} $unlinked {
 }
 
 set lanes {}
-foreach index {0 1 2 3} {
+for {set index 0} {$index < $::env(FLAT_LANES)} {incr index} {
     set lane [get_cells -quiet u_core/u_lane$index]
     if {$lane eq ""} {
         puts $result "missing_instance u_core/u_lane$index"
@@ -74,6 +74,12 @@ foreach index {0 1 2 3} {
         puts $result "lane_not_flat u_core/u_lane$index [get_property $lane ref_name]"
     } else {
         lappend lanes $index
+    }
+}
+foreach lane [get_cells -quiet -filter "ref_name == lw_lane" *] {
+    set name [get_full_name $lane]
+    if {![regexp {^u_core/u_lane(\d+)$} $name -> index] || $index >= $::env(FLAT_LANES)} {
+        puts $result "extra_instance $name"
     }
 }
 

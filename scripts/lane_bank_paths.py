@@ -1,6 +1,7 @@
 """Print each lane-to-bank path's length and slack from a chip database."""
 
 import os
+import re
 import sys
 
 import odb
@@ -81,10 +82,17 @@ def main():
         design.evalTclString("estimate_parasitics -placement")
 
     banks = {}
+    lanes = []
     for inst in block.getInsts():
         name = inst.getName()
         if inst.getMaster().getName() == SRAM and name.startswith("u_core/u_bank"):
             banks.setdefault(int(name[len("u_core/u_bank")]), []).extend(pin_edge_ends(inst))
+        match = re.fullmatch(r"u_core/u_lane(\d+)", name)
+        if match and inst.getMaster().getName() == "lw_lane":
+            lanes.append(int(match.group(1)))
+    lanes.sort()
+    if not lanes or not banks:
+        sys.exit(f"lane_bank_paths: {len(lanes)} lanes and {len(banks)} banks in {path}")
 
     def slack(from_pins, to_pins):
         design.evalTclString(
@@ -97,9 +105,10 @@ def main():
     # A request runs from the lane's req_ pins to the far end of the bank's
     # pin edge, and a response from there back to its rsp_ pins. Slack is the
     # slow corner's, on extracted parasitics once the database is routed.
-    print(f"database {path}, {'extracted' if routed else 'placement estimate'}, slow corner")
+    print(f"database {path}, {'extracted' if routed else 'placement estimate'}, slow corner, "
+          f"{len(lanes)} lanes and {len(banks)} banks")
     print(f"{'lane':>4} {'bank':>4} {'req um':>8} {'rsp um':>8} {'req slack':>10} {'rsp slack':>10}")
-    for lane in range(4):
+    for lane in lanes:
         inst = block.findInst(f"u_core/u_lane{lane}")
         req = [p for it in inst.getITerms() if it.getMTerm().getName().startswith("req_")
                for p in pin_points(it)]
@@ -119,7 +128,7 @@ def main():
 
     if routed:
         print("longest routed nets at the lanes' pins")
-        for lane in range(4):
+        for lane in lanes:
             inst = block.findInst(f"u_core/u_lane{lane}")
             for prefix in ("req_", "rsp_"):
                 nets = [it.getNet() for it in inst.getITerms()

@@ -214,6 +214,9 @@ def chains(args):
             raise ChainError(f"{lane_total - lane_length} lane scan flip-flops are off the chain")
 
         chip = Netlist(args.netlist, "ludwigite")
+        placed = [name for name, (kind, _) in chip.cells.items() if kind == "lw_lane"]
+        if len(placed) != args.lanes:
+            raise ChainError(f"{args.netlist} has {len(placed)} lanes, not {args.lanes}")
         lengths = []
         orders = []
         chained = 0
@@ -282,7 +285,7 @@ def main():
     command.add_argument("lane")
     command.add_argument("output")
     command.add_argument("--chains", type=int, default=8)
-    command.add_argument("--lanes", type=int, default=4)
+    command.add_argument("--lanes", type=int, default=3)
     command.add_argument("--balance", type=float, default=0.10)
     command.add_argument("--order", help="file for each chain's top flip-flops in shift order")
     command.set_defaults(run=chains)

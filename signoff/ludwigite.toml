@@ -31,7 +31,7 @@ sdc = ["constraints/ludwigite_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "lw_lane"
@@ -88,8 +88,8 @@ reason = "in shift the camera capture registers run on clk_core, against which t
 [[crossing]]
 scheme = "other"
 from = ["cam_data"]
-to = ["u_core.u_lane1.scan_in", "u_core.u_lane3.scan_in"]
-reason = "the eastern lanes' scan_in take cam_data[1] and cam_data[3] only while scan_en shifts its chain on clk_core, against which the shift constraints time cam_data; in func the lane's scan multiplexers select the function path"
+to = ["u_core.u_lane1.scan_in", "u_core.u_lane2.scan_in"]
+reason = "the eastern lanes' scan_in take cam_data[1] and cam_data[2] only while scan_en shifts its chain on clk_core, against which the shift constraints time cam_data; in func the lane's scan multiplexers select the function path"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,5 +127,5 @@ reason = "req_op[2] is tied low inside the lane, since its opcodes fit in two bi
 [[crossing]]
 scheme = "other"
 from = ["cam_data"]
-to = ["u_core.u_lane0.scan_in", "u_core.u_lane2.scan_in"]
-reason = "cam_data[0] and cam_data[2] head scan chains 0 and 2, which shift only in shift mode, where both ends run on clk_core; in func scan_en is 0 and the lanes' flip-flops take their D inputs"
+to = ["u_core.u_lane0.scan_in"]
+reason = "cam_data[0] heads scan chain 0, which shifts only in shift mode, where both ends run on clk_core; in func scan_en is 0 and the lanes' flip-flops take their D inputs"

@@ -27,7 +27,7 @@ name = "shift"
 sdc = ["constraints/lw_lane_shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -542,7 +542,7 @@ module ludwigite_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_dir)) begin
-      cases_dir = lw_pkg::LANES == 4 ? "tests/cases" : $sformatf("tests/cases/lanes%0d", lw_pkg::LANES);
+      cases_dir = lw_pkg::LANES == 3 ? "tests/cases" : $sformatf("tests/cases/lanes%0d", lw_pkg::LANES);
     end
     $readmemh({cases_dir, "/", test_name, "_lines.hex"}, line_mem);
     $readmemh({cases_dir, "/", test_name, "_prog.hex"}, prog_mem);

@@ -804,29 +804,45 @@ def shapes_canvas():
             c.rect(base - 40, 20, base - 1, 25)
     segment(28, crossings)
 
+    # enough speck rows for every label once, so that the counter runs out
+    # before the seam row whatever the earlier segments took
+    speck_rows = -(-2048 // (lw.LANES * lw.LABEL_QUEUE))
+
     def recycle(c):
         # model counterexample, free at the following settle: specks run the
         # label counter out, then objects that start on both sides of each
         # seam in one row are joined at its settle, and the rows after it
         # take new labels from the free list
-        for row in range(64):
+        for row in range(speck_rows):
             for k in range(lw.LANES):
                 for j in range(lw.LABEL_QUEUE):
                     column = k * lw.STRIP + 30 + 90 * j + 45 * (row % 2)
                     c.rect(column, row, column, row)
         for seam in range(1, lw.LANES):
             base = seam * lw.STRIP
-            c.rect(base - 60, 66, base + 59, 72)
-        for row in range(67, 77):
+            c.rect(base - 60, speck_rows + 2, base + 59, speck_rows + 8)
+        first = speck_rows + 3
+        for row in range(first, first + 10):
             for k in range(lw.LANES):
                 base = k * lw.STRIP
                 for j in range(6):
-                    column = base + 100 + 40 * j + 20 * (row % 2)
+                    column = base + 100 + 40 * j + 20 * ((row - first + 1) % 2)
                     c.rect(column, row, column, row)
-                if row % 2:
-                    column = base + 400 + 12 * (row - 67)
+                if (row - first + 1) % 2:
+                    column = base + 400 + 12 * (row - first)
                     c.rect(column, row, column + 1, row + 1)
-    segment(80, recycle, lw.Settings(2, True, True))
+    segment(speck_rows + 16, recycle, lw.Settings(2, True, True))
+
+    def bridges(c):
+        # bars on both sides of each seam joined by a bridge across it, with
+        # the right bar 8 columns in, so that the top and bottom points at the
+        # seam lie between runs that end and start away from the seam column
+        for seam in range(1, lw.LANES):
+            base = seam * lw.STRIP
+            c.rect(base - 14, 0, base - 3, 16)
+            c.rect(base + 8, 0, base + 19, 16)
+            c.rect(base - 14, 6, base + 19, 8)
+    segment(20, bridges)
     return segments
 
 
@@ -871,8 +887,16 @@ def speck_offset(phase, spacing=4):
     return 0 if phase % 2 == 0 else spacing // 2
 
 
-def loop_rows(loops=8, pitch=16):
-    """Strip pieces joined at the seams, each under a row of closed U shapes."""
+def loop_rows(pitch=16):
+    """Strip pieces joined at the seams, each under a row of closed U shapes.
+
+    With three lanes and the same loops in every strip, the lanes settle into
+    a fixed order at the bank in which no accumulate waits long. Strip 0 then
+    holds 24 loops with a middle leg each, so that lane 0 takes longer for a
+    loop than lanes 1 and 2 and its accumulates pass theirs at the bank.
+    """
+    middle = lw.LANES == 3
+    loops = 24 if middle else 8
     canvas = Canvas(3)
     for k in range(lw.LANES):
         base = k * lw.STRIP
@@ -880,6 +904,8 @@ def loop_rows(loops=8, pitch=16):
         for j in range(loops):
             x = base + 24 + pitch * j
             canvas.rect(x, 1, x + 1, 1)
+            if middle and k == 0:
+                canvas.rect(x + 3, 1, x + 3, 1)
             canvas.rect(x + 6, 1, x + 7, 1)
             canvas.rect(x, 2, x + 7, 2)
     for seam in range(1, lw.LANES):
@@ -956,27 +982,27 @@ def held_rows(bars=32):
     return canvas.runs()
 
 
-def bit_nine_rows(pairs=4, per_row=32):
-    """Bars in strip 0 whose labels differ only in bit 9, then one run across them.
+def spaced_rows(apart, groups, pairs=4, per_row=32):
+    """Groups of bars in strip 0 whose labels lie apart, then one run across them.
 
     Only lane 0 starts objects here, so once its first queue is used it takes
-    consecutive counter labels, and each bar of the second group comes 512
-    labels after the bar just right of it.
+    consecutive counter labels. Specks take the labels between two groups, so
+    that each bar comes apart labels after the bar just right of it.
     """
-    first = [(200 + 40 * i, 202 + 40 * i) for i in range(pairs)]
-    second = [(180 + 40 * i, 182 + 40 * i) for i in range(pairs)]
+    pitch = 20 * groups
     bars = [(20, 22)]
     rows = [bars + [(500 + 10 * j, 500 + 10 * j) for j in range(lw.LABEL_QUEUE - 1)]]
-    bars = bars + first
-    rows.append(list(bars))
-    left = 512 - pairs
-    while left > 0:
-        count = min(per_row, left)
-        offset = 400 + speck_offset(len(rows))
-        rows.append(bars + [(offset + 4 * j, offset + 4 * j) for j in range(count)])
-        left -= count
-    rows.append(bars + second)
-    rows.append([(20, 200 + 40 * pairs)])
+    for group in range(groups):
+        left = apart - pairs if group else 0
+        while left > 0:
+            count = min(per_row, left)
+            offset = 400 + speck_offset(len(rows))
+            rows.append(bars + [(offset + 4 * j, offset + 4 * j) for j in range(count)])
+            left -= count
+        column = 200 - 20 * group
+        bars = bars + [(column + pitch * i, column + 2 + pitch * i) for i in range(pairs)]
+        rows.append(list(bars))
+    rows.append([(20, 200 + pitch * pairs)])
     return [lw.merge_intervals(r) for r in rows]
 
 
@@ -1105,9 +1131,14 @@ def make_labels():
     b.set(min_pixels=6)
 
     # labels 512 apart in one run, before any other lane takes a label
-    rows = bit_nine_rows()
+    rows = spaced_rows(512, 2)
     b.line(rows[0], trigger=True)
     b.lines(rows[1:])
+    b.blank(3)
+
+    # labels 64 and 128 apart in one run, so that one of two neighbouring
+    # pairs differs only in bit 6 whatever bit 6 of the first group is
+    b.lines(spaced_rows(64, 3))
     b.blank(3)
 
     bridges = [4 * i for i in range(0, 768, 8)]
@@ -1432,10 +1463,10 @@ def main():
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     lw.set_lanes(args.lanes)
-    if args.lanes != 4:
+    if args.lanes != 3:
         HEADER = "// generated by tests/gen_cases.py --lanes %d, do not edit" % args.lanes
     if args.out is None:
-        args.out = os.path.join(HERE, "cases", "" if args.lanes == 4 else "lanes%d" % args.lanes)
+        args.out = os.path.join(HERE, "cases", "" if args.lanes == 3 else "lanes%d" % args.lanes)
     os.makedirs(args.out, exist_ok=True)
     for make in RUNS:
         bench = make()

@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 read_db $out/$::env(SOURCE_DB)
 set sram_corner [string map {m40C m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$sram_corner.lib
 set ::clock_tree_built 1
 read_sdc constraints/lw_lane_func.sdc
 

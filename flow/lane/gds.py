@@ -7,7 +7,7 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 tech_dir = os.path.join(kit, "libs.tech", "klayout", "tech")
 cells = os.path.join(kit, "libs.ref", "sg13g2_stdcell")
 memories = os.path.join(kit, "libs.ref", "sg13g2_sram")
-sram = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+sram = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # def reading
 # The LEF files are named in full and the DEF's folder is not searched, since

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # line buffer grid
 # The macro's VDD!, VDDARRAY! and VSS! are vertical Metal4 stripes, so
 # horizontal Metal5 straps cross them and carry the supply up to TopMetal1.
-set buffer [get_full_name [lindex [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] 0]]
+set buffer [get_full_name [lindex [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x32_c2_bm_bist"] 0]]
 define_pdn_grid -name line_buffer -macro -instances $buffer -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid line_buffer -layer Metal5 -width 2.20 -pitch 15.12 -offset 5.0
 add_pdn_connect -grid line_buffer -layers {Metal4 Metal5}

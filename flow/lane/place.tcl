@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 # design and timing
 read_db $out/3_pdn.odb
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_sdc constraints/lw_lane_func.sdc
 
 # Wire estimates use the kit's correlated per-micron values, because the

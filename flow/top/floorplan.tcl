@@ -164,32 +164,36 @@ if {$west_top > $core_top - $depth - $clearance} {
 
 # lanes
 # Lane 0 is drawn for the north-west corner, with its line buffer outward and
-# its ports toward the hub, and the others are mirrored copies. The cross
-# between the lanes is 500 um wide, except that the two southern lanes move
-# north to clear the keep-out, which narrows the east-west arm.
+# its ports toward the hub, and the others are mirrored copies. Lane 1 takes
+# the north-east corner and lane 2 the south-east one, and the south-west
+# quarter above the keep-out is left to the camera capture and the hub. The
+# cross between the lanes is 400 um wide, which leaves strips of about 106 um
+# between the lanes and the bank macros for the bank controllers. With a
+# 440 um cross the 86 um strip beside the east column overflowed at global
+# route.
 set lane [[ord::get_db] findMaster lw_lane]
 set lane_width [ord::dbu_to_microns [$lane getWidth]]
 set lane_height [ord::dbu_to_microns [$lane getHeight]]
-set cross 500.0
+set cross 400.0
 set center_x [expr {$core_x + $core_side / 2}]
 set center_y [expr {$core_y + $core_side / 2}]
 set west_x [expr {$center_x - $cross / 2 - $lane_width}]
 set east_x [expr {$center_x + $cross / 2}]
 set north_y [expr {$center_y + $cross / 2}]
-set south_y [expr {max($center_y - $cross / 2 - $lane_height, $core_y + $keepout + $clearance)}]
+set south_y [expr {$center_y - $cross / 2 - $lane_height}]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lw_lane"} {
         continue
     }
-    if {![regexp {lane\D*(\d+)} [$inst getName] -> index]} {
+    if {![regexp {lane(\d+)$} [$inst getName] -> index]} {
         error "no lane number in [$inst getName]"
     }
     switch $index {
         0 {set x $west_x; set y $north_y; set orient R0}
         1 {set x $east_x; set y $north_y; set orient MY}
-        2 {set x $west_x; set y $south_y; set orient MX}
-        3 {set x $east_x; set y $south_y; set orient R180}
+        2 {set x $east_x; set y $south_y; set orient R180}
+        default {error "no place for lane $index"}
     }
     place_macro -macro_name [$inst getName] -location "[snap $x 0.48] [snap $y 0.42]" \
         -orientation $orient

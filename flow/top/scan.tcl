@@ -12,6 +12,13 @@ foreach inst [[[$lane_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $lane_db
 
+set lanes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lw_lane"} {
+        incr lanes
+    }
+}
+
 # clock domains
 # Each flip-flop is keyed by the clock that reaches it in func mode, so that
 # a chain holds each domain in one run. Shift runs them all on clk_core,
@@ -40,13 +47,13 @@ foreach pin [get_pins */CLK] {
 }
 
 # chain lengths
-# Chains 0 to 3 each carry a lane, so the top flip-flops are shared out to
-# make all eight chains equal.
-set total [expr {[llength $flops] + 4 * $lane_flops}]
+# Chain k carries lane k, so the top flip-flops are shared out to make all
+# eight chains equal.
+set total [expr {[llength $flops] + $lanes * $lane_flops}]
 set shares {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set share [expr {$total / 8 + ($chain < $total % 8)}]
-    if {$chain < 4} {
+    if {$chain < $lanes} {
         set share [expr {$share - $lane_flops}]
     }
     if {$share < 0} {
@@ -117,14 +124,14 @@ foreach share $shares {
 # Each lane leads its chain, as in the RTL, where a lane's scan_in is
 # cam_data[k]. An eastern lane then takes a long wire from the west pad, which
 # shift timing allows and which keeps the netlist equal to the RTL at the lane.
-for {set chain 0} {$chain < 4} {incr chain} {
+for {set chain 0} {$chain < $lanes} {incr chain} {
     set lane [$block findInst u_core/u_lane$chain]
     lset chains $chain [linsert [lindex $chains $chain] 0 $lane]
 }
 
 # stitching
-# The scan side of the desc_data selectors on chains 0 to 3 hangs on the
-# lane's scan_out, and is moved to the chain's end. Chains 4 to 7 end on a
+# The scan side of the desc_data selectors on the lanes' chains hangs on the
+# lane's scan_out, and is moved to the chain's end. The other chains end on a
 # tie-low placeholder that synthesis folded into a gate with test_mode, which
 # a multiplexer replaces.
 set scan_enable [[[$block findInst pad_scan_en] findITerm p2c] getNet]
@@ -134,7 +141,7 @@ set chain 0
 foreach order $chains {
     set desc_net [[[$block findInst pad_desc_data_$chain] findITerm c2p] getNet]
     set sinks {}
-    if {$chain < 4} {
+    if {$chain < $lanes} {
         set lane [$block findInst u_core/u_lane$chain]
         set lane_out [[$lane findITerm scan_out] getNet]
         foreach iterm [$lane_out getITerms] {
@@ -192,7 +199,7 @@ foreach order $chains {
     foreach iterm $sinks {
         $iterm connect $previous
     }
-    set length [expr {$top_flops + ($chain < 4 ? $lane_flops : 0)}]
+    set length [expr {$top_flops + ($chain < $lanes ? $lane_flops : 0)}]
     puts "scan chain $chain: $length flip-flops, $top_flops of the top, from cam_data\[$chain\] to desc_data\[$chain\]"
     incr chain
 }

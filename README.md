@@ -65,7 +65,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks with mutants and coverage, the lane flow to global placement, early checks and the floorplan check |
-| `make bench` | every chip bench run under Verilator (`LANES=3` for the three-lane build) |
+| `make bench` | every chip bench run under Verilator (`LANES=4` for the four-lane variant) |
 | `make lane-bench` | the lane's own bench |
 | `make latency` | the bank-latency simulation on the RTL |
 | `make latency-chip` | the bank-latency simulation on the chip's final netlist |
