@@ -20,6 +20,11 @@ module lw_lane_rules (
   int held_requests = 0;
   int held_reads = 0;
   int idle_fields = 0;
+  int changed_requests = 0;
+  bit waiting = 1'b0;
+  logic [2:0] waiting_op = '0;
+  logic [10:0] waiting_label = '0;
+  logic [127:0] waiting_payload = '0;
 
   initial failures = 0;
 
@@ -35,6 +40,7 @@ module lw_lane_rules (
       reset_seen = 1'b1;
       held_before = 1'b0;
       outstanding = 0;
+      waiting = 1'b0;
     end else if (reset_seen) begin
       // a held lane offers no bank request
       if (row_held && req_valid) begin
@@ -52,6 +58,18 @@ module lw_lane_rules (
         report(idle_fields, $sformatf("req_op %0d, req_label %h, req_payload %h with req_valid 0, expected 0",
                                       req_op, req_label, req_payload));
       end
+
+      // a request not granted is offered again unchanged, since inits and
+      // accumulates are posted and one replaced before its grant is lost
+      if (waiting && (!req_valid || req_op != waiting_op || req_label != waiting_label
+                      || req_payload != waiting_payload)) begin
+        report(changed_requests, $sformatf("request op %0d label %h was not granted and became req_valid %b, op %0d, label %h",
+                                           waiting_op, waiting_label, req_valid, req_op, req_label));
+      end
+      waiting = req_valid && !req_ready;
+      waiting_op = req_op;
+      waiting_label = req_label;
+      waiting_payload = req_payload;
 
       if (req_valid && req_ready && req_op == OP_READ) outstanding++;
       if (rsp_valid) outstanding--;

@@ -2,7 +2,7 @@
 
 module lw_lane_tb;
 
-  localparam int STRIP_WORDS = 24;
+  localparam int STRIP_WORDS = lw_pkg::STRIP_WORDS;
   localparam int LINES = 8;
   localparam int LABELS = 2048;
   localparam int UNION_QUEUE = 16;
@@ -148,8 +148,8 @@ module lw_lane_tb;
 
   // line 0 has 2-pixel runs every 4 columns. line 1 starts with seven runs that
   // touch two of them, and its 7-pixel runs after that touch three, so that the
-  // union queue first fills between the two unions of one run. line 3 has 384
-  // runs and is dropped.
+  // union queue first fills between the two unions of one run. line 3 has 16
+  // runs a word, more than HALF_RUNS at either lane count, and is dropped.
   function automatic logic [31:0] line_word(input int line, input int word);
     logic [31:0] data;
     data = '0;

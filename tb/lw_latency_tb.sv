@@ -15,19 +15,19 @@ module lw_latency_tb;
   always #4.35 clk_core = ~clk_core;
 
   // request registers (edge 0)
-  logic [4:0]   req_valid;
-  logic [14:0]  req_op;
-  logic [54:0]  req_label;
-  logic [639:0] req_payload;
-  logic [4:0]   req_ready;
+  logic [REQUESTERS-1:0]     req_valid;
+  logic [3*REQUESTERS-1:0]   req_op;
+  logic [11*REQUESTERS-1:0]  req_label;
+  logic [128*REQUESTERS-1:0] req_payload;
+  logic [REQUESTERS-1:0]     req_ready;
 
   // response outputs and registers (edge 4)
-  logic [4:0]   rsp_valid;
-  logic [54:0]  rsp_label;
-  logic [639:0] rsp_data;
-  logic [4:0]   rsp_valid_q;
-  logic [54:0]  rsp_label_q;
-  logic [639:0] rsp_data_q;
+  logic [REQUESTERS-1:0]     rsp_valid;
+  logic [11*REQUESTERS-1:0]  rsp_label;
+  logic [128*REQUESTERS-1:0] rsp_data;
+  logic [REQUESTERS-1:0]     rsp_valid_q;
+  logic [11*REQUESTERS-1:0]  rsp_label_q;
+  logic [128*REQUESTERS-1:0] rsp_data_q;
 
   logic [3:0]   bank_valid;
   logic [11:0]  bank_op;

@@ -983,11 +983,12 @@ def held_rows(bars=32):
 
 
 def spaced_rows(apart, groups, pairs=4, per_row=32):
-    """Groups of bars in strip 0 whose labels lie apart, then one run across them.
+    """Groups of bars in strip 0, then one run across them.
 
     Only lane 0 starts objects here, so once its first queue is used it takes
     consecutive counter labels. Specks take the labels between two groups, so
-    that each bar comes apart labels after the bar just right of it.
+    that each bar comes the given number of labels after the bar just right of
+    it.
     """
     pitch = 20 * groups
     bars = [(20, 22)]
@@ -1151,12 +1152,12 @@ def make_labels():
     sorter_image(canvas, b.rng, 0, 36, 25)
     b.lines(canvas.runs())
 
-    # two more speck rows run the label counter out
+    # two more speck rows empty the label queues again
     b.specks(0, 4)
     b.specks(2, 4)
     b.blank(20)
 
-    # union chains of labels from the free list, with every label queue drained in the joining row
+    # union chains of labels from the free list, with eight new labels taken in every strip in the joining row
     canvas = Canvas(16)
     for k in range(lw.LANES):
         base = k * lw.STRIP
