@@ -167,14 +167,14 @@ if {$west_top > $core_top - $depth - $clearance} {
 # its ports toward the hub, and the others are mirrored copies. Lane 1 takes
 # the north-east corner and lane 2 the south-east one, and the south-west
 # quarter above the keep-out is left to the camera capture and the hub. The
-# cross between the lanes is 400 um wide, which leaves strips of about 106 um
-# between the lanes and the bank macros for the bank controllers. With a
-# 440 um cross the 86 um strip beside the east column overflowed at global
-# route.
+# cross between the lanes is 360 um wide, which leaves strips of about 126 um
+# between the lanes and the bank macros. Each strip carries the bank
+# controller and every SRAM pin net of its column or row past the lanes, and
+# at 86 um the strips beside the east column overflowed at global route.
 set lane [[ord::get_db] findMaster lw_lane]
 set lane_width [ord::dbu_to_microns [$lane getWidth]]
 set lane_height [ord::dbu_to_microns [$lane getHeight]]
-set cross 400.0
+set cross 360.0
 set center_x [expr {$core_x + $core_side / 2}]
 set center_y [expr {$core_y + $core_side / 2}]
 set west_x [expr {$center_x - $cross / 2 - $lane_width}]

@@ -159,13 +159,15 @@ if {$start ne "detail"} {
 
     # global route
     # The tracks are the kit's 0.48 and 0.42 um pitches, set at the
-    # floorplan. At 0.65 on Metal2 the hub kept three vertical tracks a
-    # gcell under the crossbar and overflowed there, so Metal2 and Metal3
-    # give up 0.3.
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.3
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
+    # floorplan. With 0.3 held back on Metal2 and Metal3 the router cleared
+    # its overflow around the lanes' hub corners by detours of up to 5 mm,
+    # through the strips beside the bank columns, and a few clock and data
+    # nets missed by 5 to 7 ns. At 0.15 and 0.1 it converged in 14 rounds,
+    # with 4% less wire and setup met at global route.
+    set_global_routing_layer_adjustment Metal2 0.15
+    set_global_routing_layer_adjustment Metal3 0.15
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
     global_route -congestion_iterations 50 -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
     # antenna repair
