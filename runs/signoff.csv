@@ -13,16 +13,16 @@ ludwigite,setup_slack_ns,-0.30389
 ludwigite,synth_cells,37707
 ludwigite,timed_endpoints,46923
 ludwigite,wire_length_um,5.60016e+06
-lw_lane,bench_line_cycles,248
-lw_lane,cell_area_um2,124758
-lw_lane,core_area_um2,338121
-lw_lane,die_area_um2,354263
+lw_lane,bench_line_cycles,277
+lw_lane,cell_area_um2,152696
+lw_lane,core_area_um2,407238
+lw_lane,die_area_um2,424895
 lw_lane,excepted_endpoints,0
 lw_lane,exceptions,3
-lw_lane,hold_slack_ns,0.023573
+lw_lane,hold_slack_ns,0.047138
 lw_lane,period_ns,8.7
-lw_lane,power_mw,2.45609
-lw_lane,setup_slack_ns,0.245382
-lw_lane,synth_cells,5604
-lw_lane,timed_endpoints,6845
-lw_lane,wire_length_um,369992
+lw_lane,power_mw,3.23331
+lw_lane,setup_slack_ns,0.235302
+lw_lane,synth_cells,6861
+lw_lane,timed_endpoints,8534
+lw_lane,wire_length_um,489620
