@@ -83,3 +83,7 @@ outline, floorplan, pad order, scan chains and the routed chip all assume four
 lanes, and a three-lane chip would need a new lane outline for the
 1,024-word macro (416.64 x 336.46 um), a new floorplan and a new chip run.
 This remains open.
+
+Later, commit dc445aa made three lanes the default, as the lane-count rule of
+the specification asks, and the chip was built with them in run chip-5. The
+four-lane variant stays in the RTL and the bench.

@@ -129,3 +129,23 @@ um2. Records are in this folder under the run's name.
      - 0
      - see record
      - 895,704
+   * - chip-5
+     - 43e0fba
+     - lw_lane, ``LANES`` 3
+     - routed, GDS, full sign-off (OPEN, mutants)
+     - +0.235
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 152,697
+   * - chip-5
+     - eb869cb
+     - ludwigite, ``LANES`` 3
+     - routed; first change round not finished
+     - -0.941
+     - -10.680
+     - -0.458
+     - 0
+     - see record
+     - 767,152

@@ -218,10 +218,12 @@ foreach net [$block getNets] {
 }
 
 # The router stops on its own off-grid access to the pins of the SRAMs, the
-# lanes, the monitor and the pad cells (DRT-1010, non-orthogonal wire) when it
-# reads them back, so those nets are routed again.
+# monitor and the pad cells (DRT-1010, non-orthogonal wire) when it reads them
+# back, so those nets are routed again. The lanes' nets keep their wires,
+# because routing all of them again in the hub's corners held the router in
+# one tile for over half an hour, and their pins read back cleanly.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
+    if {[[$inst getMaster] isCore] || [[$inst getMaster] getName] eq "lw_lane"} {
         continue
     }
     foreach iterm [$inst getITerms] {

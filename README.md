@@ -2,41 +2,46 @@
 
 Ludwigite-OSU is a touching-object separation processor for line-scan bulk
 sorters. It takes the binary foreground mask of each 3,072-pixel camera line,
-labels the connected objects in a single pass with four lanes of 768 columns,
-and sends a descriptor for each finished object, with the split lines that cut
-touching grains and nuts apart at their necks, to the ejector controller. It
-is built in IHP SG13G2 with a 115 MHz core, twelve SRAM macros, a 60-pad ring
-and four hardened lane partitions.
+labels the connected objects in a single pass with three lanes of 1,024
+columns, and sends a descriptor for each finished object, with the split lines
+that cut touching grains and nuts apart at their necks, to the ejector
+controller. It is built in IHP SG13G2 with a 115 MHz core, eleven SRAM macros
+(eight bank macros and three line buffers), a 60-pad ring and three hardened
+lane partitions. The lane count follows the specification's sizing rule: three
+lanes come nearer the planned 31,000 cells than four (run lanes-3).
 
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
-The design is **not signed off**. The lane signs off: its full run gives
-SIGNOFF PASS (runs signoff-1 and chip-4). The chip is routed, filled and
-sealed, and its full sign-off run (chip-4) ends in SIGNOFF FAIL: one setup
-path, three electrical pins, four clock pins, the Metal2 density of six
-windows and the pad rule Pad.fR stay open. The levels check failed only
-because that run was started before the lane's own run had finished, and
-passes on its own with the lane's finished run in place. Each miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
-a57689b, and the later `LANES` change keeps the four-lane logic equal.
+The design is **not signed off**. The three-lane lane's full run gives
+SIGNOFF OPEN, with only its mutant bar open (25 of 30 against 26). The
+three-lane chip is placed, routed with no DRC markers and antenna-clean (run
+chip-5), but its change rounds did not finish in that run, so there is no
+final GDS of the hand-off database and no full sign-off of it. The routed
+database before the change rounds was measured with the sign-off command
+(figures below, marked). The last full chip sign-off is that of the four-lane
+chip (chip-4, commit 8d658d5), built from the earlier RTL default. Each miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
+Figures of chip-5 come from the routed database before the change rounds and
+are not sign-off figures of a final database.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.245 ns; chip -0.304 ns on one path (core reset through placement buffers to bank 2's clock gate enable), every other path met | signoff-1, 5751d58; chip-4, 8d658d5 |
-| Hold | no negative slack at slow and fast | lane +0.024 ns; chip met in every mode and corner | signoff-1; chip-4 |
-| Flat timing across the levels | no negative slack | func slow -1.488 ns (123 endpoints, cam_data into the lanes' first scan flip-flops), every other mode and corner met | chip-4, `make flat-timing` |
-| Line time | at most 864 cycles a line on sorter images | 248 cycles (bench workload) | signoff-1, runs/signoff.csv |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL, and for every lane and bank on the chip's final netlist | `make latency`, `make latency-chip`, chip-4 |
-| Utilization | 50% | 54.0% placed, counted flat with the lanes' cells | chip-4, `make check-floorplan` |
-| Cells | about 31,000 | 60,092 at synthesis with four lanes (lanes 4 x 5,604, top 37,676); 57,778 with three | trial-1, 3d7bdef; lanes-3, 9f5c342 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.02%; chip VDD 0.87%, VSS 0.28% | signoff-1; chip-4 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver); chip LVS clean (21 of 21), DRC open on six Metal2 density windows (23.6 to 25.0% against 25%) and 847 Pad.fR markers at the bond pads | signoff-1; chip-4 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-4 |
-| Scan | eight chains, balanced within 10% | 1,351 and 1,350 flip-flops, bit for bit on the final netlists | chip-4, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chip-4 (lane run), 8d658d5 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL (levels), with setup, electrical, clocks and DRC open, see `signoff/pending` | chip-4, 8d658d5 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip -0.941 ns on 42 endpoints before the change rounds (+0.058 ns estimated after the first round's repair) | chip-5, eb869cb |
+| Hold | no negative slack at slow and fast | lane +0.047 ns; chip -0.089 ns func fast and -0.458 ns shift slow before the change rounds | chip-5 |
+| Flat timing across the levels | no negative slack | not run on three lanes (needs the final netlist) | |
+| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-5, runs/signoff.csv |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the routed netlist | `make latency`, `make latency-chip`, chip-5 |
+| Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-5, `make check-floorplan` |
+| Cells | about 31,000 | 57,778 at synthesis with three lanes (lanes 3 x 6,861, top 37,195); 60,092 with four | lanes-3, 9f5c342 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% on the routed database before the change rounds (check `ir` passes) | chip-5 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21) on the routed database before the change rounds, its DRC run had not ended when chip-5 was recorded | chip-5 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill; made for the routed database only | chip-5 |
+| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, bit for bit on the routed netlist | chip-5, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-5, 43e0fba |
+| Chip sign-off | SIGNOFF PASS | not run on a final three-lane database; chip-4 (four lanes) ended in SIGNOFF FAIL | chip-5; chip-4 |
 
 ## Layout of the repository
 
@@ -86,49 +91,44 @@ by making `build` a link before the first run.
 
 ## RTL freeze
 
-The RTL is frozen at commit a57689b, after the scan shift simulation of the
+The RTL was frozen at commit a57689b, after the scan shift simulation of the
 chip showed that the reset synchronizers needed a test-mode reset. The core is
 2,298.24 um square and the die 3,000 um square, from 50% utilization at the
 floorplan counted flat (standard cells of the top and the lanes, the SRAMs and
-the monitor, over the core area). After freeze an RTL change needs a reason
-from a report, a review or a failing test. Commit 9f5c342 made `LANES` a
-working parameter, as the specification asks. Its four-lane logic was proven
-equal to the frozen RTL in Yosys (run lanes-3), and the chip databases of
-chip-4 were built from the frozen RTL.
+the monitor, over the core area), and the three-lane chip keeps that outline.
+After freeze an RTL change needs a reason from a report, a review or a failing
+test. Commit 9f5c342 made `LANES` a working parameter, and commit dc445aa set
+it to 3, as the specification's lane-count rule asks once the first synthesis
+has counted both (run lanes-3). The four-lane variant stays in the RTL and the
+bench (`make bench LANES=4`) and is not built by the flow.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- Chip setup. One path from the core reset synchronizer through a string of
-  `buf_1` from placement to bank 2's clock gate enable misses by 0.30 ns at
-  the slow corner. Flat timing, which times the lanes from their own gates,
-  misses by 1.49 ns from `cam_data` into each lane's first scan flip-flop,
-  because the lane's own flow put hold delay cells on its `scan_in` path that
-  the lane's timing view does not show.
-- Chip electrical limits. Two SRAM address pins of bank 3 and one buffer stay
-  over their limits, and four clock pins of banks 1 and 3 exceed 150 ps of
-  slew at the typical corner. Bank 3's logic stands up to 600 um from its
-  SRAM pins, because the strip between the west bank column and the lanes is
-  about 110 um wide.
-- Chip DRC. Six Metal2 800 um windows over the lanes and the hub stay just
-  under 25% (23.6 to 25.0%) after the fill was made denser. Sign-off counts
-  the pad rule Pad.fR where the kit's bond pad meets the pad cells, although
-  its notes say that it does not, and the cause was not found.
-- Sign-off levels. The chip's run in chip-4 was started while the lane's own
-  run was still writing its report, so it found no lane run. With the lane's
-  run finished, `signoff run signoff/ludwigite.toml --only levels` passes.
-  `make signoff` runs the two in order.
-- Clock skew across the levels. The lanes' port registers are clocked up to
-  0.61 ns from the mean of their group (`make clock-skew`).
-- The chip is twice the planned cell count. Three lanes are implemented in
-  the RTL and pass the bench, and would give 57,778 cells against 60,092, but
-  the chip is built with four lanes: the outline, floorplan, chains and the
-  routed chip assume them.
-- The lane's mutant bar is met with its own bench, which sign-off does not
-  count at a release, where the figure is 24 of 30.
+- Chip change rounds. The first round's detailed route on the three-lane chip
+  spent over 40 minutes in one tile of a late pass, because the round routed
+  all of the lanes' nets again in the hub corners. Kept routed, the round
+  reached 0 markers in 48 minutes, and `flow/top/eco.tcl` now keeps them, but
+  the rounds, the final GDS and the chip's full sign-off were not reached in
+  chip-5. Before the rounds the routed chip misses setup by
+  0.94 ns on 42 endpoints and hold by up to 0.46 ns in shift, and has 30 slew,
+  22 capacitance and 3 clock-slew pins over their limits (chip-5).
+- Lane mutants. 25 of 30 are caught against a bar of 26. The five survivors
+  change no lane port in any run or trace (reasons in `signoff/pending`), and
+  while the lane's run is OPEN the chip's levels check stays open.
+- Flat timing and clock skew across the levels have not been run on the
+  three-lane chip. On the four-lane chip (chip-4) flat timing missed by
+  1.49 ns from `cam_data` into each lane's first scan flip-flop through the
+  lane's own hold delay cells. The three-lane lane has none on that path
+  (its view gives `scan_in` a setup of -0.30 ns and a hold of 0.43 ns).
+- Chip DRC on chip-4. Six Metal2 800 um windows stayed just under 25%, and
+  sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
+  cells, although its notes say that it does not (a `tool:` row).
+- The chip is nearly twice the planned cell count, mostly flip-flops with
+  multiplexed enables in the top.
 - The lane takes about 12 cycles for a run that continues an object, against
-  the 6 of the plan. The bench workload takes 248 cycles a line.
+  the 6 of the plan. The bench workload takes 277 cycles a line.
 - Weaknesses found and not fixed: descriptor bursts after a dropped line
   overflow the 8-entry queue (DR-18), and a whole-strip run misses one top
   point across two seams (DR-19).
