@@ -87,7 +87,7 @@ $(TOP)/stamps/hold_shift: $(TOP)/5_3_hold_func.odb FORCE
 	$(call top_stamp,flow/top/one_corner.tcl constraints/ludwigite_shift.sdc $(TOP)/5_3_hold_func.odb)
 
 $(TOP)/5_4_corners.odb: $(TOP)/stamps/hold_shift
-	$(call top_stage,5_4_hold_shift,env $(TOP_ENV) MODE=shift CORNER=fast SOURCE_DB=5_3_hold_func.odb \
+	$(call top_stage,5_4_hold_shift,env $(TOP_ENV) MODE=shift CORNER=both SOURCE_DB=5_3_hold_func.odb \
 		TARGET_DB=5_4_corners.odb openroad -no_init -exit flow/top/one_corner.tcl)
 
 # routing and fill

@@ -41,13 +41,51 @@ if {$mode eq "shift"} {
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# ports and weak buffers
+# A hold buffer on a port's net lands between the pad cell and its bond
+# pad, where no route can reach it, so the port nets are kept as they are.
+# A round's new nets are routed among the finished routes of the hub and
+# came out up to three times longer than their estimate, so the rounds use
+# no buf_1 (one drove a 0.53 pF reset branch in 2.5 ns).
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        lappend port_nets [$bterm getNet]
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+set_dont_use sg13g2_buf_1
+
+# starting state
+# Each net whose pins are resized, moved or new loses its wires, and the
+# router draws it again with the rest left in place.
+set block [ord::get_db_block]
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc pin_set {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [pin_set $net]
+    }
+}
+global_route -start_incremental
+
 # parasitics
 # The routed chip is extracted as sign-off extracts it, in a session of its
 # own (flow/top/extract.tcl), and read back through a SPEF whose capacitances
 # carry sign-off's scale (1.12 at the slow corner, 0.88 at the fast one).
 # Nets that repair changes are estimated from the layers until they are
-# routed.
-set block [ord::get_db_block]
+# routed. The resizer estimates a net it changes only when placement
+# estimates are its parasitic source, so every net is estimated first and
+# the SPEF then replaces the estimate of each routed one. The fillers are
+# removed before the estimate, since the estimator refuses to repair after
+# any later edit that it has not seen (EST-0104).
 exec env SOURCE_DB=$::env(SOURCE_DB) SPEF=$out/${stage}_nominal.spef \
     openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract.log 2>@1
 
@@ -68,37 +106,19 @@ proc scaled_spef {source target scale} {
     close $input
     close $output
 }
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+estimate_parasitics -placement
 foreach name $corners {
     set scale [dict get {slow 1.12 fast 0.88} $name]
     scaled_spef $out/${stage}_nominal.spef $out/${stage}_$name.spef $scale
     read_spef -corner $name $out/${stage}_$name.spef
 }
-set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
-set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/${stage}_before_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${stage}_before_hold.txt
-
-# starting state
-# Each net whose pins are resized, moved or new loses its wires, and the
-# router draws it again with the rest left in place.
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc pin_set {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [pin_set $net]
-    }
-}
-global_route -start_incremental
 
 # repair
 if {$corner eq "slow"} {
@@ -170,10 +190,13 @@ if {$corner eq "slow"} {
         set_case_analysis 1 [get_ports test_mode]
     }
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+    # SRAM data inputs
+    # The record and edge macros' data pins need more hold at the slow
+    # corner than at the fast one, so this round repairs hold as well.
+    repair_timing -hold -hold_margin 0.1 -setup_margin 0.05 -max_buffer_percent 5
 } else {
-    # Each round routes again every net on an SRAM, lane or pad pin, which
-    # moved hold by up to 0.08 ns after repair, so hold keeps 0.15 ns in hand.
-    repair_timing -hold -hold_margin 0.15 -setup_margin 0 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 5
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
@@ -192,12 +215,14 @@ foreach inst $locked {
 }
 
 set changed 0
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
         continue
     }
+    incr moved
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -217,32 +242,62 @@ foreach net [$block getNets] {
     }
 }
 
-# The router stops on its own off-grid access to the pins of the SRAMs, the
-# monitor and the pad cells (DRT-1010, non-orthogonal wire) when it reads them
-# back, so those nets are routed again. The lanes' nets keep their wires,
-# because routing all of them again in the hub's corners held the router in
-# one tile for over half an hour, and their pins read back cleanly.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore] || [[$inst getMaster] getName] eq "lw_lane"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
+# A round that changed nothing keeps its routes, since a detailed route of
+# the read-back chip costs about 50 minutes even with nothing to mend.
+if {$changed == 0 && $moved == 0 && [llength [$block getInsts]] == [dict size $placed]} {
+    puts "eco: no cell changed, routes kept"
+    global_route -end_incremental
+} else {
+    # The router's reader joins a turn to the next segment when the point
+    # after the turn carries a wire extension, and then stops on the
+    # diagonal it made (DRT-1010, non-orthogonal wire). Its own routes hold
+    # such turns at some SRAM and pad pin accesses, so each net with one is
+    # routed again, and every other net keeps its wires.
+    set unreadable 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points {}
+        set turn 0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} {
+                set points {}
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 2} {
+                    lassign [lindex $points end-1] start_x start_y
+                    if {$x != $start_x && $y != $start_y} {
+                        set turn 1
+                        break
+                    }
+                }
+                lappend points [list $x $y]
+            }
+        }
+        if {$turn} {
+            odb::dbWire_destroy $wire
+            incr unreadable
         }
     }
-}
-puts "eco: $changed wires removed"
-global_route -end_incremental
+    puts "eco: $unreadable nets with a turn before an extension"
+    puts "eco: $changed wires removed"
 
-# routing and fill
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
-if {[check_antennas -report_file $reports/${stage}_antenna_0.txt]} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_route -end_incremental
+
+    # routing and fill
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+    set round 0
+    while {$round < 3 && [check_antennas -report_file $reports/${stage}_antenna_$round.txt]} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+        incr round
+    }
 }
 check_antennas -report_file $reports/${stage}_antenna.txt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -250,6 +305,9 @@ global_connect
 check_placement -verbose
 
 # database and views
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 # The last round writes the chip's final views.
 write_db $out/$::env(TARGET_DB)
 if {[info exists ::env(FINAL)]} {

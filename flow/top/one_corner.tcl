@@ -7,20 +7,27 @@ set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 
 # design and timing
-# One corner is loaded, so that desc_clk_div and the forwarded desc_clk carry
-# that corner's own latency. With both corners loaded, the fast arrivals take
-# the slow delay up to the divider's gate, and the flow's two-corner sessions
-# leave the descriptor port and the divided domain out of repair.
+# Func is repaired one corner a session, so that desc_clk_div and the
+# forwarded desc_clk carry that corner's own latency. With both corners
+# loaded, the fast arrivals take the slow delay up to the divider's gate, and
+# the flow's two-corner sessions leave the descriptor port and the divided
+# domain out of repair. Shift has no divided clock, and its port hold binds at
+# the slow corner as well as the fast one (cam_data into the chain heads), so
+# its pass loads both.
 set corner $::env(CORNER)
-set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $corner]
+set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
 read_db $out/$::env(SOURCE_DB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io.lib
-read_liberty $views/lw_lane_$cells.lib
-read_liberty views/lw_monitor_$cells.lib
+define_corners {*}$corners
+foreach name $corners {
+    set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $name]
+    set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $name]
+    set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $name]
+    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $name $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+    read_liberty -corner $name $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+    read_liberty -corner $name $views/lw_lane_$cells.lib
+    read_liberty -corner $name views/lw_monitor_$cells.lib
+}
 set ::clock_tree_built 1
 read_sdc constraints/ludwigite_$mode.sdc
 
