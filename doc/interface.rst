@@ -284,3 +284,7 @@ and ``row_held`` answers it. The lane raises ``row_held`` only when it offers
 no request and has no read outstanding, and ``req_valid`` stays 0 in every
 cycle in which ``row_held`` is 1. While ``req_valid`` is 0, ``req_op``,
 ``req_label`` and ``req_payload`` are 0.
+
+The engine must raise ``row_start`` only while ``row_done`` is high. The lane
+does not guard against a ``row_start`` during a phase, which carries the
+unfinished run into the next phase and leaves its labels undefined.
