@@ -169,3 +169,25 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
      - low
      - None yet. The case is listed as open.
      - none
+   * - DR-20
+     - In shift, a chain head fed from a camera pad is clocked about 3.3 ns
+       after the pad at the slow corner, so its hold needs about 3 ns of data
+       delay, while the camera crossing bounds the same path in func to
+       8.70 ns after a 4.5 ns input delay. Bank 0's chain head on
+       ``cam_data[7]`` has 0.69 ns of setup left and needs 0.85 ns more hold
+       delay, so no delay cell fits, and the delay cells already placed at the
+       pads make ``cam_data`` miss the bound into the lanes' chain heads in
+       flat timing.
+     - medium
+     - None yet. Chain heads beside the west pads, or a head register on the
+       falling edge of the shift clock, would remove the conflict.
+     - run chip-6 (sign-off ``slack``, ``make flat-timing``)
+   * - DR-21
+     - Flat timing shows lane 0's ``req_valid`` through the crossbar's grant
+       into lane 2's request register 0.569 ns short, behind a ``nand4_1``
+       and a ``buf_1`` that drive lane 2's input pins at 1.3 ns of slew. The
+       lanes' timing views do not show it, so the chip's own timing passes.
+     - medium
+     - None yet. The top's drivers into the lanes' grant pins need a slew
+       bound in the change rounds.
+     - run chip-6 (``make flat-timing``)

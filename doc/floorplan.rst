@@ -11,7 +11,7 @@ wide, and the strips between the lanes and the bank macros are about 126 um.
 How the outlines were derived is in :doc:`plan`, and the pad order is in
 :doc:`pads`.
 
-.. image:: ../runs/images/ludwigite_routed_5.png
+.. image:: ../runs/images/ludwigite_final_6.png
    :width: 500
 
 Lane-to-bank paths
@@ -24,8 +24,8 @@ the Manhattan distance from the lane's ``req_`` and ``rsp_`` pins to the far
 end of the bank's pin edge, and the slack of the worst path from the lane's
 request pins into the bank and from the bank to the lane's response pins.
 
-The figures come from ``scripts/lane_bank_paths.py`` on the chip's routed
-database ``6_final.odb`` of run chip-5, before the change rounds, at the slow
+The figures come from ``scripts/lane_bank_paths.py`` on the chip's final
+database ``7_final.odb`` of run chip-6, after the change rounds, at the slow
 corner, extracted with the kit's rules and sign-off's cut resistances at
 nominal capacitance. The longest routed net at each lane's ports is given
 after the table.
@@ -33,27 +33,27 @@ after the table.
 ==========  =============  =============  ================  ================
 Lane, bank  Request (um)   Response (um)  Request slack     Response slack
 ==========  =============  =============  ================  ================
-0, 0        1,553          2,115          4.518 ns          6.002 ns
-0, 1        2,180          2,744          4.057 ns          5.959 ns
-0, 2        2,809          3,105          4.192 ns          5.746 ns
-0, 3        2,089          1,438          4.091 ns          5.964 ns
-1, 0        1,914          2,744          4.435 ns          5.941 ns
-1, 1        1,819          1,437          3.982 ns          5.642 ns
-1, 2        2,449          2,476          4.359 ns          5.284 ns
-1, 3        2,449          2,745          4.171 ns          5.942 ns
-2, 0        2,809          3,105          4.308 ns          5.802 ns
-2, 1        2,449          1,798          4.044 ns          5.976 ns
-2, 2        1,553          2,115          4.221 ns          5.516 ns
-2, 3        2,540          2,836          4.120 ns          6.109 ns
+0, 0        1,553          2,115          4.500 ns          6.002 ns
+0, 1        2,180          2,744          4.056 ns          5.916 ns
+0, 2        2,809          3,105          4.238 ns          5.749 ns
+0, 3        2,089          1,438          4.090 ns          5.968 ns
+1, 0        1,914          2,744          4.439 ns          5.941 ns
+1, 1        1,819          1,437          3.983 ns          5.597 ns
+1, 2        2,449          2,476          4.340 ns          5.287 ns
+1, 3        2,449          2,745          4.171 ns          5.946 ns
+2, 0        2,809          3,105          4.416 ns          5.802 ns
+2, 1        2,449          1,798          4.048 ns          5.930 ns
+2, 2        1,553          2,115          4.221 ns          5.517 ns
+2, 3        2,540          2,836          4.123 ns          6.110 ns
 ==========  =============  =============  ================  ================
 
-====  ====================================  ============================
-Lane  Longest request net                   Longest response net
-====  ====================================  ============================
-0     ``lane_req_valid[0]``, 392 um         ``rsp_data[34]``, 1,191 um
-1     ``lane_req_valid[1]``, 499 um         ``rsp_data[154]``, 931 um
-2     ``lane_req_label[25]``, 1,317 um      ``rsp_data[284]``, 1,012 um
-====  ====================================  ============================
+====  ======================================  ============================
+Lane  Longest request net                     Longest response net
+====  ======================================  ============================
+0     ``lane_req_valid[0]``, 384 um           ``rsp_data[35]``, 1,115 um
+1     ``lane_req_valid[1]``, 501 um           ``rsp_data[155]``, 949 um
+2     ``lane_req_payload[281]``, 1,462 um     ``rsp_data[284]``, 1,020 um
+====  ======================================  ============================
 
 The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to the
 far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
@@ -61,6 +61,4 @@ response, against the 2.0 mm first estimated, because any pinwheel puts one
 bank's far end in the corner opposite a lane. A net itself is shorter, since
 the crossbar registers each request and response in the hub. Every path has
 3.9 ns or more of slack. Every lane reads from every bank in 4 cycles on the
-three-lane netlist at placement, within the limit of 6
-(``make latency-chip``); the run on the final netlist waits for the change
-rounds.
+final netlist of run chip-6, within the limit of 6 (``make latency-chip``).

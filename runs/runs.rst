@@ -149,3 +149,23 @@ um2. Records are in this folder under the run's name.
      - 0
      - see record
      - 767,152
+   * - chip-6
+     - 017f781
+     - lw_lane, ``LANES`` 3
+     - rebuilt on a new machine, routed, GDS, full sign-off (OPEN, mutants)
+     - +0.235
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 152,697
+   * - chip-6
+     - 017f781
+     - ludwigite, ``LANES`` 3
+     - routed, four change rounds, GDS, full sign-off except the density deck (slack, electrical, clocks open)
+     - +0.153
+     - 0
+     - -0.656
+     - 0
+     - see record
+     - 848,778

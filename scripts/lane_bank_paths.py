@@ -23,7 +23,7 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 
 def default_db():
-    for stage in ("6_route", "6_grt", "5_cts", "4_place"):
+    for stage in ("7_final", "6_route", "6_grt", "5_cts", "4_place"):
         path = f"{OUT}/{stage}.odb"
         if os.path.exists(path):
             return path

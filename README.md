@@ -12,36 +12,37 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
-The design is **not signed off**. The three-lane lane's full run gives
-SIGNOFF OPEN, with only its mutant bar open (25 of 30 against 26). The
-three-lane chip is placed, routed with no DRC markers and antenna-clean (run
-chip-5), but its change rounds did not finish in that run, so there is no
-final GDS of the hand-off database and no full sign-off of it. The routed
-database before the change rounds was measured with the sign-off command
-(figures below, marked). The last full chip sign-off is that of the four-lane
-chip (chip-4, commit 8d658d5), built from the earlier RTL default. Each miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
+with only its mutant bar open (25 of 30 against 26). The three-lane chip is
+routed with no DRC markers, through four change rounds, to a sealed and
+filled GDS (run chip-6). Its full run passed every check that ended except
+`slack` (shift hold), `electrical` and `clocks`, and its `drc` check was still
+in the kit's density deck when the run was recorded, so there is no verdict
+line for it. Func setup and hold pass at every corner. Shift hold from the camera pads into one chain head,
+one capacitance pin, one clock pin's slew, and the flat-timing and clock-skew
+scripts stay open. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures of chip-5 come from the routed database before the change rounds and
-are not sign-off figures of a final database.
+Figures are from run chip-6 (commit 017f781 for the flow), on the final
+database unless the row says otherwise.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip -0.941 ns on 42 endpoints before the change rounds (+0.058 ns estimated after the first round's repair) | chip-5, eb869cb |
-| Hold | no negative slack at slow and fast | lane +0.047 ns; chip -0.089 ns func fast and -0.458 ns shift slow before the change rounds | chip-5 |
-| Flat timing across the levels | no negative slack | not run on three lanes (needs the final netlist) | |
-| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-5, runs/signoff.csv |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the routed netlist | `make latency`, `make latency-chip`, chip-5 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.153 ns | chip-6 |
+| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func +0.057 ns (fast); chip shift -0.656 ns at slow, -0.355 ns at fast (cam_data[7] into a chain head, 4 to 7 endpoints) | chip-6 |
+| Flat timing across the levels | no negative slack | func setup -0.761 ns on 148 endpoints (camera pads into the lanes' chain heads, lane 0's request into lane 2 through the crossbar's grant); func hold +0.064 ns; shift hold -0.728 ns | chip-6, `make flat-timing` |
+| Clock skew at port registers | within the lane's budget | lane port registers up to +0.442 ns from their group's mean at slow (limit 0.300 ns) | chip-6, `make clock-skew` |
+| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-6, sign-off `bench` |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-6 |
 | Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-5, `make check-floorplan` |
 | Cells | about 31,000 | 57,778 at synthesis with three lanes (lanes 3 x 6,861, top 37,195); 60,092 with four | lanes-3, 9f5c342 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% on the routed database before the change rounds (check `ir` passes) | chip-5 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21) on the routed database before the change rounds, its DRC run had not ended when chip-5 was recorded | chip-5 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill; made for the routed database only | chip-5 |
-| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, bit for bit on the routed netlist | chip-5, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-5, 43e0fba |
-| Chip sign-off | SIGNOFF PASS | not run on a final three-lane database; chip-4 (four lanes) ended in SIGNOFF FAIL | chip-5; chip-4 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-6 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); of the DRC decks that ended, 847 Pad.fR markers at the kit's bond pads (a `tool:` row in `signoff/pending`) and 975 markers inside the lanes, see runs/chip-6.rst; the density deck had not ended | chip-6 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-6 |
+| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, bit for bit on the final netlist | chip-6, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-6 |
+| Chip sign-off | SIGNOFF PASS | not reached: `slack`, `electrical`, `clocks` and `levels` open, `drc` not ended | chip-6 |
 
 ## Layout of the repository
 
