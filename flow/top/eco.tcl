@@ -250,9 +250,8 @@ if {$changed == 0 && $moved == 0 && [llength [$block getInsts]] == [dict size $p
 } else {
     # The router's reader joins a turn to the next segment when the point
     # after the turn carries a wire extension, and then stops on the
-    # diagonal it made (DRT-1010, non-orthogonal wire). Its own routes hold
-    # such turns at some SRAM and pad pin accesses, so each net with one is
-    # routed again, and every other net keeps its wires.
+    # diagonal it made (DRT-1010, non-orthogonal wire). Each net with such a
+    # turn is routed again, and every other net keeps its wires.
     set unreadable 0
     foreach net [$block getNets] {
         set wire [$net getWire]
