@@ -94,13 +94,19 @@ conflict, which needs the scan order and a new route.
 Sign-off
 --------
 
-``signoff run signoff/ludwigite.toml -j 10 --record`` was started on the
-final database. When this record was written, every check had ended except
-``drc``, whose run was still in the kit's density deck (its fill-window rules
-took about 12 minutes each a layer), and ``levels``, which comes after it.
-The lane's own run on the same GDS gave SIGNOFF OPEN with only ``mutants``
-open, so ``levels`` cannot pass::
+``signoff run signoff/ludwigite.toml -j 10 --record`` on the final database
+took 110 minutes, 97 of them in the kit's density deck, and ended in SIGNOFF
+FAIL, because two density rules were not on the pending list. The lane's own
+run on the same GDS gave SIGNOFF OPEN with only ``mutants`` open, so
+``levels`` is open too::
 
+    SIGNOFF FAIL ludwigite (not signed off): 25 passed; failed: drc; open: slack, clocks,
+    electrical, levels
+    FAIL  drc          fail rule/M1Fil.h: 2 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler
+                       coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+                       fail rule/M2Fil.h: 5 of '5.18. M2Fil.h: ...'
+                       fail rule/Pad.fR_M2: 508 of '6.9. Pad.fR_M2 : Min. recommended M2 exit
+                       length is 7.0 um' [open: tool: ...], and Pad.fR on Metal3 to TopMetal2
     PASS  lock, design, size, bench, placement, structure, crossings, antenna, grid,
           parasitics, equiv, corners, coverage, macros, constrained, sdc, exceptions,
           gatesim, power, ir, routing, mutants, rtl, lvs (21 of 21)
@@ -130,17 +136,20 @@ Against chip-5's routed database before the rounds, setup went from -0.941 to
 capacitance pins from 22 to one. Shift hold at the slow corner went from
 -0.458 to -0.656 ns, on the endpoint whose repair no round can fit.
 
-The DRC decks that had ended reported two groups of markers. The back-end
-deck found the 847 Pad.fR markers at the kit's bond pads that chip-4 found
-(``tool:`` row in ``signoff/pending``). The chip's extra rules found 753
-Metal2, 216 Metal3 and 3 Metal4 minimum-area markers and 3 Metal2 notch
-markers, all inside the three lanes, about a third in each, while the lane's
-own run of the same decks on the same lane GDS found none. Each
-minimum-area marker was checked against the final GDS: the merged shape that
-it lies on, with the via pads on its ends, meets the minimum area in all 972
-cases. The marker gives the wire without its via pads. The chip's run takes
-the lane as a black box that passed in its own run, so these markers may not
-count in its verdict, which was not known when this record was written.
+The density deck read 23.39% and 23.50% of Metal1 in two 800 um windows and
+23.04% to 23.98% of Metal2 in five, against 25%. The windows lie over the
+south-west quarter, the cross between the lanes and the lanes' hub corners. The back-end deck found
+the same 847 Pad.fR markers at the kit's bond pads as chip-4, and the command
+counted them again (``tool:`` row in ``signoff/pending``).
+
+The chip's extra rules also found 753 Metal2, 216 Metal3 and 3 Metal4
+minimum-area markers and 3 Metal2 notch markers, all inside the three lanes,
+about a third in each, while the lane's own run of the same decks on the same
+lane GDS found none. The command takes the lane as a black box that passed in
+its own run, and did not count them. Each minimum-area marker was checked
+against the final GDS: the merged shape that it lies on, with the via pads on
+its ends, meets the minimum area in all 972 cases, and the marker gives the
+wire without its via pads.
 
 Own checks on the final netlists:
 
@@ -169,8 +178,7 @@ lane 2's input pins at 1.3 ns of slew. Of the lanes' 648 input pins, 417 see
 more than 0.3 ns of slew at the slow corner, most of them response data driven
 by ``nand2_1`` cells of the crossbar.
 
-Not run: the kit's density deck to its end, and a strict antenna deck on the
-chip's GDS.
+Not run: a strict antenna deck on the chip's GDS.
 
 .. image:: images/ludwigite_final_6.png
    :width: 500

@@ -162,10 +162,10 @@ um2. Records are in this folder under the run's name.
    * - chip-6
      - 017f781
      - ludwigite, ``LANES`` 3
-     - routed, four change rounds, GDS, full sign-off except the density deck (slack, electrical, clocks open)
+     - routed, four change rounds, GDS, full sign-off (FAIL, fill density)
      - +0.153
      - 0
      - -0.656
      - 0
-     - see record
+     - 7 density windows, 847 Pad.fR
      - 848,778

@@ -15,10 +15,11 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
 with only its mutant bar open (25 of 30 against 26). The three-lane chip is
 routed with no DRC markers, through four change rounds, to a sealed and
-filled GDS (run chip-6). Its full run passed every check that ended except
-`slack` (shift hold), `electrical` and `clocks`, and its `drc` check was still
-in the kit's density deck when the run was recorded, so there is no verdict
-line for it. Func setup and hold pass at every corner. Shift hold from the camera pads into one chain head,
+filled GDS (run chip-6), and its full run ends in SIGNOFF FAIL. It fails `drc` on
+Metal1 and Metal2 fill density (23.0 to 24.0% in seven 800 um windows, against
+25%) and on the kit's bond-pad markers (a `tool:` row), and leaves `slack`
+(shift hold), `electrical`, `clocks` and `levels` open. Func setup and hold
+pass at every corner. Shift hold from the camera pads into one chain head,
 one capacitance pin, one clock pin's slew, and the flat-timing and clock-skew
 scripts stay open. Each miss stands in `signoff/pending` with its figure.
 
@@ -38,11 +39,11 @@ database unless the row says otherwise.
 | Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-5, `make check-floorplan` |
 | Cells | about 31,000 | 57,778 at synthesis with three lanes (lanes 3 x 6,861, top 37,195); 60,092 with four | lanes-3, 9f5c342 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-6 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); of the DRC decks that ended, 847 Pad.fR markers at the kit's bond pads (a `tool:` row in `signoff/pending`) and 975 markers inside the lanes, see runs/chip-6.rst; the density deck had not ended | chip-6 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); DRC fails on Metal1 and Metal2 density in seven 800 um windows (23.0 to 24.0%, limit 25%) and on 847 Pad.fR markers at the kit's bond pads (a `tool:` row) | chip-6 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-6 |
 | Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, bit for bit on the final netlist | chip-6, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-6 |
-| Chip sign-off | SIGNOFF PASS | not reached: `slack`, `electrical`, `clocks` and `levels` open, `drc` not ended | chip-6 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: `drc` fails, `slack`, `electrical`, `clocks` and `levels` open | chip-6 |
 
 ## Layout of the repository
 
