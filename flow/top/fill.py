@@ -77,11 +77,16 @@ front_end_cell = pattern("activ", box(0, 0, 5.0, 5.0), [
 
 
 def metal_cells(name, layer):
-    # The middle size fits between the supply rails of a run of filler cells.
-    # Squares of 3.0 um left Metal2 and Metal3 at 20.5 to 24.9% in the
-    # lanes' and the hub's 800 um windows, against 25%, so the squares fill
-    # their footprints with 0.6 to 0.8 um between them (0.42 is the rule).
-    sizes = [(4.2, 4.2, 3.4, 3.4), (3.0, 2.5, 2.4, 1.9), (2.2, 2.2, 1.6, 1.6)]
+    # The sizes 2.8 um high fit between the supply rails of a run of filler
+    # cells (3.34 um apart), and the narrow ones reach gaps 2.0 um wide.
+    # Squares 0.6 to 0.8 um apart left Metal1 and Metal2 at 23.0 to 24.0% in
+    # the hub's and the lanes' 800 um windows, against 25%, so each shape
+    # keeps 0.22 um of its footprint free, which gives 0.44 um between
+    # neighbours and, with the 0.25 um added around the layer's own shapes,
+    # 0.47 um to them (0.42 is the rule for both). The narrowest shape is the
+    # rule's 1.0 um minimum width with its margins.
+    sizes = [(4.2, 4.2, 3.76, 3.76), (3.0, 2.8, 2.56, 2.36), (2.2, 2.8, 1.76, 2.36), (1.5, 2.8, 1.06, 2.36),
+             (2.2, 2.2, 1.76, 1.76), (1.5, 1.5, 1.06, 1.06)]
     return [pattern(f"{name}_{index}", box(0, 0, width, height), [
         ((layer, 22), box((width - x) / 2, (height - y) / 2, (width + x) / 2, (height + y) / 2))])
         for index, (width, height, x, y) in enumerate(sizes)]
@@ -97,8 +102,8 @@ def metal_cells(name, layer):
 plan = [("Activ and GatPoly", [front_end_cell], None, 0.0,
          front_end.sized(um(1.0)) + bond_pads.sized(um(11.2)), [(1, 23), (5, 23)])]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50)):
-    plan.append((name, metal_cells(name.lower(), layer), layer, 0.3, bond_pads + memories, [(layer, 23), (160, 0)]))
-plan.append(("Metal5", metal_cells("metal5", 67), 67, 0.3, bond_pads, [(67, 23), (160, 0)]))
+    plan.append((name, metal_cells(name.lower(), layer), layer, 0.25, bond_pads + memories, [(layer, 23), (160, 0)]))
+plan.append(("Metal5", metal_cells("metal5", 67), 67, 0.25, bond_pads, [(67, 23), (160, 0)]))
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     cells = [pattern(name.lower(), box(0, 0, 8.1, 13.1), [((layer, 22), box(1.55, 1.55, 6.55, 11.55))])]
     plan.append((name, cells, layer, 1.5, bond_pads, [(layer, 23), (160, 0)]))
@@ -128,12 +133,15 @@ for name, cells, layer, space, blocked, markers in plan:
         tiles.queue("_output(free, inner - blocked - shapes.sized(space))")
     tiles.execute(name)
 
+    # A polygon that takes no cell of one size comes back apart from the
+    # parts left around placed cells, and both go on to the next size.
     placed = []
     for cell, footprint in cells:
         left = pya.Region()
-        unsnapped.fill_region(free, cell.cell_index(), footprint, None, left, pya.Vector(), None)
+        untouched = pya.Region()
+        unsnapped.fill_region(free, cell.cell_index(), footprint, None, left, pya.Vector(), untouched)
         placed.append(sum(parent.inst().size() for parent in cell.each_parent_inst()))
-        free = left
+        free = left + untouched
     print(f"{name}: {' + '.join(str(count) for count in placed)} fill cells in {time.time() - start:.0f} s", flush=True)
 
 # grid
