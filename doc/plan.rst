@@ -515,10 +515,13 @@ reset does at the ports is given in :doc:`interface`.
 
 The modes are func and shift. In shift, ``test_mode`` is 1, every domain is
 clocked by ``clk_core`` at 25 MHz, ``scan_en`` is a timed input, and eight
-chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k (0 to 2)
-passes through lane k's own chain, and chains 3 to 7 hold top flip-flops only.
-The top flip-flops are shared out so that the eight chains are balanced within
-10%. Lanes and banks each have a clock gate with a test enable.
+chains run from ``cam_data[7:0]`` to ``desc_data[7:0]``. Chain k starts at
+the camera capture register of ``cam_data[k]``, beside the west pads, because
+in func that register takes the pad on ``cam_clk``, whose budget leaves room
+for the delay that shift hold needs ahead of the later ``clk_core`` tree (DR-20).
+Chain k (0 to 2) then passes through lane k's own chain, and chains 3 to 7 hold
+top flip-flops only. The top flip-flops are shared out so that the eight chains
+are balanced within 10%. Lanes and banks each have a clock gate with a test enable.
 In shift the reset synchronizers' stages are reset from ``rst_n`` alone,
 because the soft reset bits are scan flip-flops, and ``spi_cs_n`` must be held
 low, because it clears the SPI frame registers while high. A lane's port registers are on its ungated clock, and its gate also opens for a

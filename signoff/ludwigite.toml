@@ -64,10 +64,10 @@ name = ["mon_en", "mon_out"]
 reason = "the process monitor's enable and output go straight between their pads and the monitor, with no clock"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "lw_lane/scan_in" = 0 }
 ports = []
 stage = "layout"
-reason = "scan flip-flops and chain stitching are added after placement; in func mode test_mode and scan_en are 0"
+reason = "scan flip-flops and chain stitching are added after placement; in func mode test_mode and scan_en are 0, and a lane's scan_in, which the stitching moves from its cam_data pad to the camera capture register that heads the chain, is read only while scan_en is 1"
 
 [power]
 workload = "test=workload"
@@ -87,9 +87,9 @@ reason = "in shift the camera capture registers run on clk_core, against which t
 
 [[crossing]]
 scheme = "other"
-from = ["cam_data"]
-to = ["u_core.u_lane1.scan_in", "u_core.u_lane2.scan_in"]
-reason = "the eastern lanes' scan_in take cam_data[1] and cam_data[2] only while scan_en shifts its chain on clk_core, against which the shift constraints time cam_data; in func the lane's scan multiplexers select the function path"
+from = ["u_core.u_cam_in.cam_data_q"]
+to = ["u_core.u_lane0.scan_in", "u_core.u_lane1.scan_in", "u_core.u_lane2.scan_in"]
+reason = "the camera capture registers head the scan chains, and each lane's scan_in takes one of them only while scan_en shifts its chain, where both ends run on clk_core; in func scan_en is 0 and the lanes' flip-flops take their D inputs"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,8 +124,3 @@ scheme = "static"
 from = ["u_core.u_lane*.req_op[2]"]
 reason = "req_op[2] is tied low inside the lane, since its opcodes fit in two bits, so it never changes"
 
-[[crossing]]
-scheme = "other"
-from = ["cam_data"]
-to = ["u_core.u_lane0.scan_in"]
-reason = "cam_data[0] heads scan chain 0, which shifts only in shift mode, where both ends run on clk_core; in func scan_en is 0 and the lanes' flip-flops take their D inputs"

@@ -46,13 +46,33 @@ foreach pin [get_pins */CLK] {
     lappend flops [list $y $x [$inst getName] $domain $inst]
 }
 
+# chain heads
+# Chain k starts at the camera capture register of cam_data[k], beside the
+# west pads. In func that register takes cam_data on cam_clk, whose budget
+# leaves room for the delay cells that shift hold needs between the pad and
+# the later clk_core tree. A clk_core register there would have only the
+# camera crossing's bound, which left no room for them.
+set heads {}
+set others {}
+foreach entry $flops {
+    if {[regexp {u_cam_in/cam_data_q\\?\[([0-7])\\?\]} [lindex $entry 2] -> bit]} {
+        dict set heads $bit [lindex $entry 4]
+    } else {
+        lappend others $entry
+    }
+}
+if {[dict size $heads] != 8} {
+    error "[dict size $heads] of the eight camera capture registers found for the chain heads"
+}
+set flops $others
+
 # chain lengths
-# Chain k carries lane k, so the top flip-flops are shared out to make all
-# eight chains equal.
-set total [expr {[llength $flops] + $lanes * $lane_flops}]
+# Chain k carries its head and lane k, so the other top flip-flops are shared
+# out to make all eight chains equal.
+set total [expr {[llength $flops] + 8 + $lanes * $lane_flops}]
 set shares {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set share [expr {$total / 8 + ($chain < $total % 8)}]
+    set share [expr {$total / 8 + ($chain < $total % 8) - 1}]
     if {$chain < $lanes} {
         set share [expr {$share - $lane_flops}]
     }
@@ -121,12 +141,14 @@ foreach share $shares {
 }
 
 # lanes
-# Each lane leads its chain, as in the RTL, where a lane's scan_in is
-# cam_data[k]. An eastern lane then takes a long wire from the west pad, which
-# shift timing allows and which keeps the netlist equal to the RTL at the lane.
-for {set chain 0} {$chain < $lanes} {incr chain} {
-    set lane [$block findInst u_core/u_lane$chain]
-    lset chains $chain [linsert [lindex $chains $chain] 0 $lane]
+# Each lane follows its chain's head. An eastern lane takes a long wire from
+# the west, which shift timing allows.
+for {set chain 0} {$chain < 8} {incr chain} {
+    set order [lindex $chains $chain]
+    if {$chain < $lanes} {
+        set order [linsert $order 0 [$block findInst u_core/u_lane$chain]]
+    }
+    lset chains $chain [linsert $order 0 [dict get $heads $chain]]
 }
 
 # stitching
