@@ -87,7 +87,7 @@ $(TOP)/stamps/hold_shift: $(TOP)/5_3_hold_func.odb FORCE
 	$(call top_stamp,flow/top/one_corner.tcl constraints/ludwigite_shift.sdc $(TOP)/5_3_hold_func.odb)
 
 $(TOP)/5_4_corners.odb: $(TOP)/stamps/hold_shift
-	$(call top_stage,5_4_hold_shift,env $(TOP_ENV) MODE=shift CORNER=both SOURCE_DB=5_3_hold_func.odb \
+	$(call top_stage,5_4_hold_shift,env $(TOP_ENV) MODE=shift CORNER=all SOURCE_DB=5_3_hold_func.odb \
 		TARGET_DB=5_4_corners.odb openroad -no_init -exit flow/top/one_corner.tcl)
 
 # routing and fill
@@ -111,7 +111,7 @@ $(TOP)/6_final.odb: $(TOP)/6_route.odb
 
 # engineering change rounds on the routed chip, one mode and corner each:
 # setup and slew at the slow corner, hold at the fast corner in func and at
-# both corners in shift, and setup at the slow corner again on the routes
+# all three corners in shift, and setup at the slow corner again on the routes
 # that the hold rounds left
 define eco_round
 $(TOP)/stamps/$(1): $(TOP)/$(2) FORCE
@@ -124,7 +124,7 @@ endef
 
 $(eval $(call eco_round,7_1_eco_setup,6_final.odb,func,slow,))
 $(eval $(call eco_round,7_2_eco_hold_func,7_1_eco_setup.odb,func,fast,))
-$(eval $(call eco_round,7_3_eco_hold_shift,7_2_eco_hold_func.odb,shift,both,))
+$(eval $(call eco_round,7_3_eco_hold_shift,7_2_eco_hold_func.odb,shift,all,))
 $(eval $(call eco_round,7_final,7_3_eco_hold_shift.odb,func,slow,FINAL=1))
 
 top-eco: $(TOP)/7_final.odb

@@ -213,6 +213,30 @@ if {$start ne "repair"} {
     detailed_placement
     estimate_parasitics -placement
 
+    # trunk drive
+    # A buf_8 of the trunk drove 0.48 pF to bank 1's clock gate and the
+    # registers beside it at 0.24 ns of slew, which left one register clock
+    # pin over the 150 ps limit at the typical corner once routed. A clock
+    # buffer over 0.15 ns at the slow corner on placement estimates takes the
+    # next size up.
+    set upsized 0
+    foreach pass {0 1} {
+        foreach inst [$block getInsts] {
+            if {![string match clk* [$inst getName]]
+                    || ![regexp {^sg13g2_buf_(2|4|8)$} [[$inst getMaster] getName] -> size]} {
+                continue
+            }
+            if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.15} {
+                replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {2 * $size}]
+                incr upsized
+            }
+        }
+        estimate_parasitics -placement
+    }
+    puts "trunk drive: $upsized clock buffers upsized"
+    detailed_placement
+    estimate_parasitics -placement
+
     # lane alignment
     # A lane's port registers are clocked min_clock_tree_path after its clock
     # pin, and the tree builder left the top's registers about 0.6 ns ahead
@@ -292,6 +316,39 @@ set_false_path -setup -from [get_ports desc_ready]
 # hold buffers too.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+
+# lane inputs
+# The lanes' timing views are characterized up to 0.6 ns of input slew. The
+# response buses and grants reach the far lanes over 1.5 mm and more, and on
+# the routed chip 402 lane inputs were over 0.5 ns, up to 1.5 ns, which the
+# views do not price. Each lane input over 0.4 ns on placement estimates
+# gets a buf_4 beside its lane, one for each net and lane.
+set lane_loads {}
+foreach pin [get_pins u_core/u_lane*/*] {
+    if {[get_property $pin direction] ne "input" || [string match */clk_core [get_full_name $pin]]
+            || [get_property $pin slew_max] <= 0.4} {
+        continue
+    }
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    dict lappend lane_loads "[get_full_name [get_nets -of_objects $pin]] $lane" $pin
+}
+set added 0
+dict for {key loads} $lane_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+        -buffer_name lane_input_$added -net_name lane_input_net_$added
+    incr added
+}
+puts "lane inputs: $added buffers"
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]

@@ -11,15 +11,15 @@ set stage $::env(STAGE)
 # design and timing
 # Func is repaired one corner a session, as sign-off times it, so that the
 # divided and the forwarded descriptor clocks carry their own corner's
-# latency. Shift has no divided clock, and its port hold binds at the slow
-# corner as well as the fast one, so its round loads both.
+# latency. Shift has no divided clock, and its port hold binds at every
+# corner, the typical one included, so its round loads all three.
 read_db $out/$::env(SOURCE_DB)
-set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
+set corners [dict get {slow slow fast fast all {slow typ fast}} $corner]
 define_corners {*}$corners
 foreach name $corners {
-    set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $name]
-    set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $name]
-    set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $name]
+    set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $name]
+    set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $name]
+    set io [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $name]
     read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
     read_liberty -corner $name $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
     read_liberty -corner $name $kit/sg13g2_io/lib/sg13g2_io_$io.lib
@@ -30,14 +30,15 @@ set ::clock_tree_built 1
 read_sdc constraints/ludwigite_$mode.sdc
 
 # chain inputs in func
-# cam_data also reaches the chain heads in func, where the camera crossing
-# bounds it to 8.70 ns after a 4.5 ns input delay. The same bound stands here
-# on the chain heads alone, so that delay cells for shift hold stay inside the
-# func budget. The camera capture registers keep their own budget.
+# cam_data reaches only the camera capture registers, which head the chains.
+# In func they take it on cam_clk, 10 ns after the 4.5 ns input delay, less
+# the setup uncertainty, and later by the camera clock's own latency. Shift
+# has no cam_clk, so the same bound stands here without that latency, and
+# the delay cells for shift hold stay inside the func budget. The pre-route
+# pass keeps the tighter 8.70 ns of the camera crossing.
 if {$mode eq "shift"} {
     set_input_delay -clock clk_core -max 4.5 [get_ports {cam_data[*]}]
-    set_max_delay -ignore_clock_latency 8.70 -from [get_ports {cam_data[*]}] \
-        -to [concat [get_pins u_core/u_lane*/scan_in] [get_pins -hierarchical */SCD]]
+    set_max_delay -ignore_clock_latency 9.74 -from [get_ports {cam_data[*]}]
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -79,7 +80,8 @@ global_route -start_incremental
 # parasitics
 # The routed chip is extracted as sign-off extracts it, in a session of its
 # own (flow/top/extract.tcl), and read back through a SPEF whose capacitances
-# carry sign-off's scale (1.12 at the slow corner, 0.88 at the fast one).
+# carry sign-off's scale (1.12 at the slow corner, 1.0 at the typical one
+# and 0.88 at the fast one).
 # Nets that repair changes are estimated from the layers until they are
 # routed. The resizer estimates a net it changes only when placement
 # estimates are its parasitic source, so every net is estimated first and
@@ -110,7 +112,7 @@ set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
 set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 estimate_parasitics -placement
 foreach name $corners {
-    set scale [dict get {slow 1.12 fast 0.88} $name]
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
     scaled_spef $out/${stage}_nominal.spef $out/${stage}_$name.spef $scale
     read_spef -corner $name $out/${stage}_$name.spef
 }
@@ -155,6 +157,24 @@ if {$corner eq "slow"} {
         }
     }
     close $handle
+
+    # lane inputs
+    # The lanes' timing views are characterized up to 0.6 ns of input slew,
+    # and flat timing found a grant pin driven at 1.3 ns, whose cost the
+    # views did not show. Each lane input over 0.5 ns joins the loads above,
+    # grouped by lane, so that a buf_8 beside the lane drives it.
+    set lane_inputs 0
+    foreach pin [get_pins u_core/u_lane*/*] {
+        if {[get_property $pin direction] ne "input" || [string match */clk_core [get_full_name $pin]]
+                || [get_property $pin slew_max] <= 0.5} {
+            continue
+        }
+        set lane [get_full_name [get_cells -of_objects $pin]]
+        dict lappend slow_loads "[get_full_name [get_nets -of_objects $pin]] $lane" $pin
+        incr lane_inputs
+    }
+    puts "eco: $lane_inputs lane inputs over 0.5 ns of slew"
+
     set added 0
     dict for {net_name loads} $slow_loads {
         set loads [lsort -unique $loads]
@@ -318,7 +338,7 @@ if {[info exists ::env(FINAL)]} {
 exec env SOURCE_DB=$::env(TARGET_DB) SPEF=$out/${stage}_routed.spef \
     openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract_routed.log 2>@1
 foreach name $corners {
-    scaled_spef $out/${stage}_routed.spef $out/${stage}_$name.spef [dict get {slow 1.12 fast 0.88} $name]
+    scaled_spef $out/${stage}_routed.spef $out/${stage}_$name.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
     read_spef -corner $name $out/${stage}_$name.spef
 }
 set handle [open $reports/${stage}_summary.txt w]

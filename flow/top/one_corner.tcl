@@ -12,16 +12,15 @@ set mode $::env(MODE)
 # loaded, the fast arrivals take the slow delay up to the divider's gate, and
 # the flow's two-corner sessions leave the descriptor port and the divided
 # domain out of repair. Shift has no divided clock, and its port hold binds at
-# the slow corner as well as the fast one (cam_data into the chain heads), so
-# its pass loads both.
+# every corner (cam_data into the chain heads), so its pass loads all three.
 set corner $::env(CORNER)
-set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
+set corners [dict get {slow slow fast fast all {slow typ fast}} $corner]
 read_db $out/$::env(SOURCE_DB)
 define_corners {*}$corners
 foreach name $corners {
-    set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $name]
-    set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $name]
-    set io [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $name]
+    set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $name]
+    set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $name]
+    set io [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $name]
     read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
     read_liberty -corner $name $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
     read_liberty -corner $name $kit/sg13g2_io/lib/sg13g2_io_$io.lib
@@ -32,9 +31,10 @@ set ::clock_tree_built 1
 read_sdc constraints/ludwigite_$mode.sdc
 
 # chain inputs in func
-# cam_data also reaches the chain heads in func, where the camera crossing
-# bounds it to 8.70 ns after a 4.5 ns input delay. The same bound stands here,
-# so that delay cells for shift hold stay inside the func budget.
+# cam_data reaches only the camera capture registers, which head the chains
+# and take it on cam_clk in func. Shift bounds it by the camera crossing's
+# 8.70 ns, which is tighter, so that delay cells for shift hold stay inside
+# the func budget.
 if {$mode eq "shift"} {
     set_input_delay -clock clk_core -max 4.5 [get_ports {cam_data[*]}]
     set_max_delay -ignore_clock_latency 8.70 -from [get_ports {cam_data[*]}]
