@@ -179,15 +179,24 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        pads make ``cam_data`` miss the bound into the lanes' chain heads in
        flat timing.
      - medium
-     - None yet. Chain heads beside the west pads, or a head register on the
-       falling edge of the shift clock, would remove the conflict.
-     - run chip-6 (sign-off ``slack``, ``make flat-timing``)
+     - Fixed in the scan order. Chain k starts at the camera capture
+       register of ``cam_data[k]`` beside the west pads, which takes the pad
+       on ``cam_clk`` in func, so the shift hold delay is bounded by the
+       camera's own 10 ns budget. The lanes follow their heads.
+     - runs chip-6 (the fault) and chip-7 (sign-off ``slack``, shift hold
+       +0.059 ns at the fast corner; ``make flat-timing``, shift hold
+       +0.016 ns)
    * - DR-21
      - Flat timing shows lane 0's ``req_valid`` through the crossbar's grant
        into lane 2's request register 0.569 ns short, behind a ``nand4_1``
        and a ``buf_1`` that drive lane 2's input pins at 1.3 ns of slew. The
        lanes' timing views do not show it, so the chip's own timing passes.
      - medium
-     - None yet. The top's drivers into the lanes' grant pins need a slew
-       bound in the change rounds.
-     - run chip-6 (``make flat-timing``)
+     - Open. Every lane input over 0.4 ns of slew on placement estimates,
+       and over 0.5 ns in the change rounds, now gets a buffer beside its
+       lane, inside the 0.6 ns range of the lanes' timing views, and drives
+       lane 2's grant at 0.08 ns. The loop from lane 2's ``req_valid``
+       through the grant into its request registers still misses by
+       0.581 ns in flat timing, with a 2.6 ns grant fan-out inside the lane,
+       so the lane needs a stronger launch register and a shorter fan-out.
+     - runs chip-6 (the fault) and chip-7 (``make flat-timing``)

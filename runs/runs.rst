@@ -169,3 +169,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 7 density windows, 847 Pad.fR
      - 848,778
+   * - chip-7
+     - e2953b3
+     - ludwigite, ``LANES`` 3
+     - rebuilt from placement, four change rounds, GDS, sign-off (levels open)
+     - +0.153
+     - 0
+     - +0.059
+     - 0
+     - 0 routing markers; ``drc`` not finished
+     - 853,465

@@ -15,35 +15,36 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
 with only its mutant bar open (25 of 30 against 26). The three-lane chip is
 routed with no DRC markers, through four change rounds, to a sealed and
-filled GDS (run chip-6), and its full run ends in SIGNOFF FAIL. It fails `drc` on
-Metal1 and Metal2 fill density (23.0 to 24.0% in seven 800 um windows, against
-25%) and on the kit's bond-pad markers (a `tool:` row), and leaves `slack`
-(shift hold), `electrical`, `clocks` and `levels` open. Func setup and hold
-pass at every corner. Shift hold from the camera pads into one chain head,
-one capacitance pin, one clock pin's slew, and the flat-timing and clock-skew
-scripts stay open. Each miss stands in `signoff/pending` with its figure.
+filled GDS (run chip-7). Its sign-off passes setup, hold in both modes at every
+corner, slew, capacitance and clock slew, LVS and IR drop. Its `drc` check ran
+in a run of its own, whose kit density deck had not finished when this record
+was written.
+`levels` stays open while the lane is OPEN, and the kit's bond-pad markers
+Pad.fR stand as a `tool:` row. The flat-timing and clock-skew scripts stay
+open (lane 2's grant loop and the lanes' port register skew). Each miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from run chip-6 (commit 017f781 for the flow), on the final
-database unless the row says otherwise.
+Figures are from run chip-7 (commits dea2e2e to e2953b3 for the flow), on the
+final database unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.153 ns | chip-6 |
-| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func +0.057 ns (fast); chip shift -0.656 ns at slow, -0.355 ns at fast (cam_data[7] into a chain head, 4 to 7 endpoints) | chip-6 |
-| Flat timing across the levels | no negative slack | func setup -0.761 ns on 148 endpoints (camera pads into the lanes' chain heads, lane 0's request into lane 2 through the crossbar's grant); func hold +0.064 ns; shift hold -0.728 ns | chip-6, `make flat-timing` |
-| Clock skew at port registers | within the lane's budget | lane port registers up to +0.442 ns from their group's mean at slow (limit 0.300 ns) | chip-6, `make clock-skew` |
-| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-6, sign-off `bench` |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-6 |
-| Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-5, `make check-floorplan` |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.153 ns | chip-6 (lane), chip-7 |
+| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func +0.059 ns (fast); chip shift +0.059 ns (fast) | chip-6 (lane), chip-7 |
+| Flat timing across the levels | no negative slack | func setup -0.581 ns on 151 endpoints (lane 2's request through the crossbar's grant back into lane 2); func hold +0.016 ns; shift hold +0.016 ns | chip-7, `make flat-timing` |
+| Clock skew at port registers | within the lane's budget | lane port registers up to +0.432 ns from their group's mean at slow (limit 0.300 ns) | chip-7, `make clock-skew` |
+| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-7, sign-off `bench` |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-7 |
+| Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-7, `make check-floorplan` |
 | Cells | about 31,000 | 57,778 at synthesis with three lanes (lanes 3 x 6,861, top 37,195); 60,092 with four | lanes-3, 9f5c342 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-6 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); DRC fails on Metal1 and Metal2 density in seven 800 um windows (23.0 to 24.0%, limit 25%) and on 847 Pad.fR markers at the kit's bond pads (a `tool:` row) | chip-6 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-6 |
-| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, bit for bit on the final netlist | chip-6, `make scanshift-chip` |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-7 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC on the fill-density windows not finished (chip-6 missed them at 23.0 to 24.0%, limit 25%) | chip-7 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-7 |
+| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-7, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-6 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: `drc` fails, `slack`, `electrical`, `clocks` and `levels` open | chip-6 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PARTIAL without `drc`: 28 checks pass, `levels` open | chip-7 |
 
 ## Layout of the repository
 
@@ -108,24 +109,17 @@ bench (`make bench LANES=4`) and is not built by the flow.
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- Chip change rounds. The first round's detailed route on the three-lane chip
-  spent over 40 minutes in one tile of a late pass, because the round routed
-  all of the lanes' nets again in the hub corners. Kept routed, the round
-  reached 0 markers in 48 minutes, and `flow/top/eco.tcl` now keeps them, but
-  the rounds, the final GDS and the chip's full sign-off were not reached in
-  chip-5. Before the rounds the routed chip misses setup by
-  0.94 ns on 42 endpoints and hold by up to 0.46 ns in shift, and has 30 slew,
-  22 capacitance and 3 clock-slew pins over their limits (chip-5).
 - Lane mutants. 25 of 30 are caught against a bar of 26. The five survivors
   change no lane port in any run or trace (reasons in `signoff/pending`), and
-  while the lane's run is OPEN the chip's levels check stays open.
-- Flat timing and clock skew across the levels have not been run on the
-  three-lane chip. On the four-lane chip (chip-4) flat timing missed by
-  1.49 ns from `cam_data` into each lane's first scan flip-flop through the
-  lane's own hold delay cells. The three-lane lane has none on that path
-  (its view gives `scan_in` a setup of -0.30 ns and a hold of 0.43 ns).
-- Chip DRC on chip-4. Six Metal2 800 um windows stayed just under 25%, and
-  sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
+  while the lane's run is OPEN the chip's `levels` check stays open.
+- Flat timing. Lane 2's `req_valid` through the crossbar's grant back into its
+  own request registers misses by 0.581 ns in the flat run, while the
+  hierarchical run meets it through the lane's views (DR-21). A stronger
+  launch register and a shorter grant fan-out need the lane built again.
+- Clock skew. The lanes' port registers stand up to 0.43 ns from their group's
+  mean at the slow corner, inside the lane's own tree, and bank 1's clock gate
+  sees 414 ps of clock slew at the typical corner.
+- Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
   multiplexed enables in the top.
