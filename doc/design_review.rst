@@ -192,14 +192,32 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        and a ``buf_1`` that drive lane 2's input pins at 1.3 ns of slew. The
        lanes' timing views do not show it, so the chip's own timing passes.
      - medium
-     - Open. Every lane input over 0.4 ns of slew on placement estimates,
-       and over 0.5 ns in the change rounds, gets a buffer beside its lane,
-       inside the 0.6 ns range of the lanes' timing views. The slow-corner
-       change rounds also time the chip flat and give each lane pin on a near
-       path the launch delay or setup check of the flat timing, so that repair
-       sees the grant loops. Flat setup went from -1.121 to -0.504 ns (with
-       sign-off's parasitic scaling). The rest lies behind the crossbar's
-       ``nand4_1`` grant driver, a lane clock tree that puts the port
-       registers behind nine delay buffers, and a 2.8 ns grant fan-out inside
-       the lane, so the lane needs building again.
-     - runs chip-6 (the fault), chip-7 and chip-8 (``make flat-timing``)
+     - Fixed in flat timing (run chip-9). Every lane input over 0.4 ns of
+       slew on placement estimates, and over 0.5 ns in the change rounds,
+       gets a buffer beside its lane, inside the 0.6 ns range of the lanes'
+       timing views. The slow-corner change rounds time the chip flat and
+       give each lane pin on a near path the launch delay or setup check of
+       the flat timing, so that repair sees the grant loops (-1.121 to
+       -0.504 ns, with sign-off's parasitic scaling). The electrical round
+       after them buffers the crossbar's ``nand4_1`` grant drivers on failing
+       flat paths, upsizes placement's ``buf_1`` strings on near paths and
+       gives a delay cell to each chip endpoint that misses hold flat; flat
+       timing then reads +0.053 ns of setup and +0.029 ns of hold. The lanes'
+       port registers still stand up to 0.43 ns from their group's mean
+       clock arrival (``make clock-skew``), which needs the lane built again.
+     - runs chip-6 (the fault), chip-7 to chip-9 (``make flat-timing``)
+   * - DR-22
+     - The lane's timing views are written after an extraction in the same
+       session, but the timer of that session never takes its parasitics, so
+       the views carry no wire delay. A scratch rebuild of the view read the
+       same clock tree paths as the flow's (1.16 and 1.51 ns at the slow
+       corner), and 1.25 and 1.52 ns once the lane's SPEF was read instead.
+       The chip's tree aligns its registers to the first of these, and the
+       chip's change rounds time the lane ports through them.
+     - medium
+     - Open. The views are to read the routed lane's SPEF, which changes
+       every port arc the chip sees, so it waits for the lane and the chip
+       to be built again. Flat timing, which reads the lanes' netlists and
+       SPEFs, covers the chip meanwhile.
+     - a scratch rebuild of the lane's views after run chip-9;
+       ``make flat-timing``

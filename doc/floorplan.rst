@@ -25,9 +25,9 @@ end of the bank's pin edge, and the slack of the worst path from the lane's
 request pins into the bank and from the bank to the lane's response pins.
 
 The figures come from ``scripts/lane_bank_paths.py`` on the chip's final
-database ``7_final.odb`` of run chip-8, after the change rounds, at the slow
-corner, extracted with the kit's rules and sign-off's cut resistances at
-nominal capacitance. The longest routed net at each lane's ports is given
+database ``7_final.odb`` of run chip-9, after the change rounds and the
+electrical round, at the slow corner, extracted with the kit's rules and
+sign-off's cut resistances at nominal capacitance. The longest routed net at each lane's ports is given
 after the table.
 
 ==========  =============  =============  ================  ================
@@ -52,7 +52,7 @@ Lane  Longest request net                     Longest response net
 ====  ======================================  ============================
 0     ``lane_req_valid[0]``, 312 um           ``net25350``, 725 um
 1     ``lane_req_valid[1]``, 500 um           ``rsp_data[213]``, 230 um
-2     ``lane_req_payload[269]``, 1,565 um     ``net25538``, 522 um
+2     ``lane_req_payload[269]``, 1,565 um     ``net25538``, 525 um
 ====  ======================================  ============================
 
 The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to the
@@ -63,4 +63,4 @@ the crossbar registers each request and response in the hub. Every path has
 4.1 ns or more of slack. The response nets are shorter than in run chip-6
 because a buffer now stands beside the lane at each input whose slew was over
 0.4 ns on placement estimates. Every lane reads from every bank in 4 cycles on the
-final netlist of run chip-8, within the limit of 6 (``make latency-chip``).
+final netlist of run chip-9, within the limit of 6 (``make latency-chip``).

@@ -189,3 +189,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 routing markers; ``drc`` 847 Pad.fR only
      - 854,446
+   * - chip-9
+     - e54df3b
+     - ludwigite, ``LANES`` 3
+     - chip-8's rounds, electrical round, GDS, sign-off (OPEN: drc tool row, levels)
+     - +0.296
+     - 0
+     - +0.062
+     - 0
+     - 0 routing markers; ``drc`` 847 Pad.fR only
+     - 854,980

@@ -15,35 +15,36 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
 with only its mutant bar open (25 of 30 against 26). The three-lane chip is
 routed with no DRC markers, through four change rounds that take flat timing
-into their repair, to a sealed and filled GDS (run chip-8). Its sign-off
-passes setup and hold in both modes at every corner, slew, clock slew, LVS
-and IR drop, and three hub drivers stand over the capacitance limit.
-`levels` stays open while the lane is OPEN, and the kit's bond-pad markers
-Pad.fR stand as a `tool:` row. The flat-timing and clock-skew scripts stay
-open (the grant loops into lanes 1 and 2 and the lanes' port register skew).
-Each miss stands in `signoff/pending` with its figure.
+into their repair and an electrical round after them, to a sealed and filled
+GDS (run chip-9). Its sign-off gives SIGNOFF OPEN: 28 checks pass, setup,
+hold, capacitance and slew among them, and only `drc` and `levels` are open
+on pending rows. `levels` stays open while the lane is OPEN,
+and the kit's bond-pad markers Pad.fR stand as a `tool:` row. Timed flat with
+the lanes' netlists, the chip meets setup and hold. The clock-skew script
+stays open on the lanes' port registers. Each miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from run chip-8 (commits 50d810d to 2c87472 for the flow), on the
-final database unless the row says otherwise.
+Figures are from run chip-9 (commit e54df3b for the flow), on the final
+database unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.035 ns | chip-6 (lane), chip-8 |
-| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func +0.048 ns (fast); chip shift +0.062 ns (fast) | chip-6 (lane), chip-8 |
-| Flat timing across the levels | no negative slack | func setup -0.504 ns on 35 endpoints (a lane's request through the crossbar's grant into lane 1 or lane 2), parasitics scaled per corner as sign-off scales them; func and shift hold +0.000 ns (fast) | chip-8, `make flat-timing` |
-| Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-8, `make clock-skew` |
-| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-8, sign-off `bench` |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-8 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.296 ns | chip-6 (lane), chip-9 |
+| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func and shift +0.062 ns (fast) | chip-6 (lane), chip-9 |
+| Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
+| Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
+| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-9, sign-off `bench` |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-9 |
 | Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-7, `make check-floorplan` |
 | Cells | about 31,000 | 57,778 at synthesis with three lanes (lanes 3 x 6,861, top 37,195); 60,092 with four | lanes-3, 9f5c342 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-8 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-8 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-8 |
-| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-8, `make scanshift-chip` |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-9 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-9 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-9 |
+| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-9, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-6 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `electrical` fails (three hub drivers over 300 fF, listed in `signoff/pending` during the run, and OPEN against it when run again alone), `drc` and `levels` open | chip-8 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` (Pad.fR `tool:` row) and `levels` (lane OPEN) open | chip-9 |
 
 ## Layout of the repository
 
@@ -81,7 +82,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make scanshift`, `make scanshift-chip` | scan shift through every chain of the lane's and the chip's final netlists |
 | `make flat-timing`, `make clock-skew` | the chip's final netlist with the lanes' netlists and parasitics in one session per mode and corner |
 | `make lane-abstract` | the lane to GDS and its timing views, one corner a session |
-| `make top-eco top-gds top-pads` | the chip to its routed database, the change rounds, the GDS with seal ring and fill, and the pad list |
+| `make top-eco top-gds top-pads` | the chip to its routed database, the change rounds and the electrical round, the GDS with seal ring and fill, and the pad list |
 | `make pictures` | layout pictures of both levels |
 | `make signoff` | every level from a clean checkout through sign-off and the own checks |
 
@@ -111,19 +112,15 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Lane mutants. 25 of 30 are caught against a bar of 26. The five survivors
   change no lane port in any run or trace (reasons in `signoff/pending`), and
   while the lane's run is OPEN the chip's `levels` check stays open.
-- Flat timing. A lane's `req_valid` through the crossbar's grant into lane 1's
-  or lane 2's request registers misses by 0.504 ns in the flat run, while the
-  hierarchical run meets it through the lanes' views (DR-21). The change rounds
-  now repair with the flat figures, which took the miss from 1.121 ns. The
-  rest needs a buffered grant driver in the hub, a lane clock tree without
-  delay buffers ahead of its port registers, and a shorter grant fan-out
-  inside the lane, which means building the lane and the chip again.
 - Clock skew. The lanes' port registers stand up to 0.43 ns from their group's
-  mean at the slow corner, behind the nine delay buffers that the lane's tree
-  puts ahead of them.
-- Capacitance. Three drivers in the hub stand up to 386 fF against 300 fF
-  after the last change round's setup repair, which nothing checked
-  afterwards.
+  mean at the slow corner. They are clocked 0.19 to 0.41 ns after the chip's
+  registers across the ports, because the chip's tree aligns to the lane
+  view's `min_clock_tree_path`, and they spread behind the delay buffers that
+  the lane's tree puts ahead of its ungated registers. This needs the lane and
+  the chip's tree built again.
+- The electrical round (`flow/top/eco_electrical.tcl`) repeats the routing
+  and reporting steps of the change rounds (`flow/top/eco.tcl`) instead of
+  sharing them, because changing `eco.tcl` would run all four rounds again.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
