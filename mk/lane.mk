@@ -92,7 +92,7 @@ $(LANE)/6_grt.odb: $(LANE)/stamps/route
 $(LANE)/6_final.odb: $(LANE)/stamps/route
 	$(call stage,$(LANE)/logs/6_route,env THREADS=$(THREADS) openroad -no_init -exit flow/lane/route.tcl)
 
-$(LANE)/6_route.odb $(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+$(LANE)/6_route.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 	@test -f $@
 
 # gds
@@ -104,7 +104,7 @@ $(LANE)/6_final.gds: $(LANE)/stamps/gds
 
 # abstract views
 $(LANE)/stamps/abstract: $(LANE)/6_final.odb FORCE
-	$(call stamp,flow/lane/abstract.tcl constraints/lw_lane_func.sdc $(LANE)/6_final.odb)
+	$(call stamp,flow/lane/abstract.tcl flow/spef.tcl constraints/lw_lane_func.sdc $(LANE)/6_final.odb $(LANE)/6_final.spef)
 
 $(LANE)/lw_lane_%.lib: $(LANE)/stamps/abstract
 	$(call stage,$(LANE)/logs/7_abstract_$*,env THREADS=1 CORNER=$* SOURCE_DB=6_final.odb openroad -no_init -exit flow/lane/abstract.tcl)

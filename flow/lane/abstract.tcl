@@ -37,9 +37,12 @@ if {[string match slow_* $corner]} {
 }
 
 # timing view
-# Extraction drops the router's patches from the database in memory, so it
-# follows the abstract.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The view is timed on the routed SPEF, scaled for its corner. An extraction
+# in this session reaches the database but not the timer, which wrote views
+# without wire delay and with clock tree paths 0.1 ns short.
+source flow/spef.tcl
+set scale [dict get $spef_scale [lindex [split $corner _] 0]]
+scaled_spef $out/6_final.spef $out/6_final_$corner.spef $scale
+read_spef $out/6_final_$corner.spef
 
 write_timing_model -library_name lw_lane_$corner -cell_name lw_lane $out/lw_lane_$corner.lib

@@ -42,6 +42,134 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# back-to-back clock buffers
+# The tree builder drives the clock gate through a second buffer beside the
+# first, and starts each register tree with two buffers a few microns apart.
+# The second of each pair drives no more than the first could alone and adds
+# 0.1 ns to the tree, so a tree buffer that is the only load of another tree
+# buffer within 20 um is removed.
+set block [ord::get_db_block]
+proc remove_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set pairs {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || [$input getITermCount] != 2 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 20]} {
+        lappend pairs $inst
+    }
+}
+foreach inst $pairs {
+    remove_buffer $inst
+}
+puts "back-to-back clock buffers: [llength $pairs] removed"
+
+# delay buffer trim
+# The tree builder pads the ungated registers' tree and the SRAM's clock with
+# delay buffers to the gated registers' mean, but left the ungated registers
+# 0.12 ns late on placement estimates and 0.14 ns late once routed, which
+# split the port registers into two groups. Delay buffers come off each chain
+# from its head while its sinks are over half a buffer later than the gated
+# registers.
+proc clock_sinks {nets} {
+    set sinks {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+                dict set sinks [string map {\\ {}} [$inst getName]] 1
+            }
+        }
+    }
+    return $sinks
+}
+proc mean_latency {sinks} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+proc delay_chain {net} {
+    set chain {}
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
+}
+proc trim {label chain gated} {
+    if {[llength $chain] < 2} {
+        puts "$label: no delay buffers to trim"
+        return
+    }
+    set sinks [clock_sinks [list [[[lindex $chain end] findITerm X] getNet]]]
+    set removed 0
+    while {[llength $chain] > 1} {
+        set head [lindex $chain 0]
+        set step [expr {[get_property [get_pins [[lindex $chain 1] getName]/X] arrival_max_rise]
+            - [get_property [get_pins [$head getName]/X] arrival_max_rise]}]
+        set late [expr {[mean_latency $sinks] - [mean_latency $gated]}]
+        puts [format "%s: %.3f ns after the gated registers, delay buffer %.3f ns" $label $late $step]
+        if {$late < 0.5 * $step} {
+            break
+        }
+        remove_buffer $head
+        set chain [lrange $chain 1 end]
+        incr removed
+        estimate_parasitics -placement
+    }
+    puts "$label: $removed delay buffers removed"
+}
+set gate_output [[[$block findInst u_gate/gate] findITerm GCLK] getNet]
+set gated [clock_sinks [list $gate_output]]
+foreach name [dict keys $gated] {
+    if {[string match *macro $name]} {
+        dict unset gated $name
+    }
+}
+estimate_parasitics -placement
+trim "ungated registers" [delay_chain [$block findNet clk_core]] $gated
+trim "sram clock" [delay_chain $gate_output] $gated
+detailed_placement
+
 # port budgets
 # The SDC is read again with the tree in place, so that port delays count from
 # the registers' mean clock arrival.
