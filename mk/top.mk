@@ -110,16 +110,19 @@ $(TOP)/6_final.odb: $(TOP)/6_route.odb
 	@test -f $@
 
 # engineering change rounds on the routed chip, one mode and corner each:
-# setup and slew at the slow corner, hold at the fast corner in func and at
-# all three corners in shift, and setup at the slow corner again on the routes
+# the lanes' clocks aligned to the chip's flat-timed registers, with setup
+# and slew at the slow corner, hold at the fast corner in func and at all
+# three corners in shift, and setup at the slow corner again on the routes
 # that the hold rounds left; then the electrical round upsizes each driver
 # over its capacitance limit at any corner, buffers the weak drivers of
 # failing flat grant paths, upsizes placement's buf_1 cells on near paths,
 # adds delay cells where the flat chip misses hold, and writes the final views
 define eco_round
 $(TOP)/stamps/$(1): $(TOP)/$(2) FORCE
-	$$(call top_stamp,flow/top/eco.tcl flow/top/extract.tcl flow/top/flat_targets.tcl constraints/ludwigite_$(3).sdc \
-		$(TOP)/$(2) $(TOP_LANE)/6_final.v $(TOP_LANE)/6_final.spef)
+	$$(call top_stamp,flow/top/eco.tcl flow/top/eco_routes.tcl flow/top/clock_alignment.tcl flow/spef.tcl \
+		flow/top/extract.tcl flow/top/flat_targets.tcl scripts/flat_timing.py scripts/flat_timing.tcl \
+		constraints/ludwigite_$(3).sdc $(TOP)/$(2) $(TOP_LANE)/6_final.v $(TOP_LANE)/6_final.spef \
+		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_typ_1p20V_25C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	$$(call top_stage,$(1),env $(TOP_ENV) MODE=$(3) CORNER=$(4) STAGE=$(1) SOURCE_DB=$(2) \
@@ -132,8 +135,9 @@ $(eval $(call eco_round,7_3_eco_hold_shift,7_2_eco_hold_func.odb,shift,all,))
 $(eval $(call eco_round,7_4_eco_setup,7_3_eco_hold_shift.odb,func,slow,FINAL=1))
 
 $(TOP)/stamps/7_final: $(TOP)/7_4_eco_setup.odb FORCE
-	$(call top_stamp,flow/top/eco_electrical.tcl flow/top/extract.tcl flow/top/flat_targets.tcl \
-		flow/top/flat_hold_targets.tcl constraints/ludwigite_func.sdc constraints/ludwigite_shift.sdc $(TOP)/7_4_eco_setup.odb $(TOP_LANE)/6_final.v $(TOP_LANE)/6_final.spef \
+	$(call top_stamp,flow/top/eco_electrical.tcl flow/top/eco_routes.tcl flow/spef.tcl flow/top/extract.tcl \
+		flow/top/flat_targets.tcl flow/top/flat_hold_targets.tcl constraints/ludwigite_func.sdc \
+		constraints/ludwigite_shift.sdc $(TOP)/7_4_eco_setup.odb $(TOP_LANE)/6_final.v $(TOP_LANE)/6_final.spef \
 		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_typ_1p20V_25C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
 
 $(TOP)/7_final.odb: $(TOP)/stamps/7_final

@@ -207,6 +207,25 @@ if {$start ne "repair"} {
         incr split
     }
 
+    # clock gate inputs
+    # The bank and descriptor clock gates hang on the first level of the
+    # tree, up to 1 mm from its buffer, and once routed their clock pins saw
+    # up to 414 ps at the typical corner (run chip-7). Each gate gets a buf_16
+    # beside its clock pin here, so that the routed tree already holds it
+    # when the first change round aligns the lanes' clocks to it.
+    set gate_buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkgate_buffer_$gate_buffers -net_name clkgate_net_$gate_buffers
+        incr gate_buffers
+    }
+    puts "clock gate inputs: $gate_buffers buffered"
+
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     repair_clock_nets

@@ -58,24 +58,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_use sg13g2_buf_1
 
 # starting state
-# Each net whose pins are resized, moved or new loses its wires, and the
-# router draws it again with the rest left in place.
+source flow/top/eco_routes.tcl
 set block [ord::get_db_block]
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc pin_set {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [pin_set $net]
-    }
-}
-global_route -start_incremental
+record_start
 
 # parasitics
 # The routed chip is extracted as sign-off extracts it, in a session of its
@@ -91,28 +76,13 @@ global_route -start_incremental
 exec env SOURCE_DB=$::env(SOURCE_DB) SPEF=$out/${stage}_nominal.spef \
     openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract.log 2>@1
 
-proc scaled_spef {source target scale} {
-    set input [open $source]
-    set output [open $target w]
-    set section ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)\s*$} $line -> head value]} {
-            set line $head[format %.6g [expr {$value * $scale}]]
-        } elseif {[regexp {^\*([A-Z_]+)} $line -> keyword]} {
-            set section $keyword
-        } elseif {$section eq "CAP" && [regexp {^(\d+\s.*\s)(\S+)\s*$} $line -> head value]} {
-            set line $head[format %.6g [expr {$value * $scale}]]
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-}
+source flow/spef.tcl
+
 set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
 set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
 estimate_parasitics -placement
 foreach name $corners {
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
+    set scale [dict get $spef_scale $name]
     scaled_spef $out/${stage}_nominal.spef $out/${stage}_$name.spef $scale
     read_spef -corner $name $out/${stage}_$name.spef
 }
@@ -126,7 +96,7 @@ foreach name $corners {
 # in this session and never reach the constraints.
 if {$mode eq "func" && $corner eq "slow"} {
     write_verilog $out/${stage}_source.v
-    scaled_spef $views/6_final.spef $out/${stage}_lane_slow.spef 1.12
+    scaled_spef $views/6_final.spef $out/${stage}_lane_slow.spef [dict get $spef_scale slow]
     exec env TARGETS=$reports/${stage}_flat_targets.txt FLAT_THRESHOLD=0.2 \
         FLAT_TOP_NETLIST=$out/${stage}_source.v FLAT_TOP_SPEF=$out/${stage}_slow.spef \
         FLAT_LANE_NETLIST=$views/6_final.v FLAT_LANE_SPEF=$out/${stage}_lane_slow.spef \
@@ -149,6 +119,11 @@ if {$mode eq "func" && $corner eq "slow"} {
             [expr {$direction eq "output" ? "launch" : "setup"}] $value [get_property $pin slack_max]]
     }
     close $handle
+
+    # lane clock alignment, measured flat before the first round's changes
+    if {![info exists ::env(FINAL)]} {
+        source flow/top/clock_alignment.tcl
+    }
 }
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -158,6 +133,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 
 # repair
 if {$corner eq "slow"} {
+    if {[llength [info procs align_clocks]]} {
+        align_clocks
+    }
     set test_controls [get_ports {test_mode scan_en}]
     unset_case_analysis $test_controls
     repair_design -slew_margin 20 -cap_margin 20
@@ -239,11 +217,9 @@ if {$corner eq "slow"} {
     puts "eco: $added buffers on nets left over their limits"
 
     # clock gate inputs
-    # The bank and descriptor clock gates hang on the first level of the
-    # tree, up to 1 mm from its buffer, and their clock pins saw up to 414 ps
-    # at the typical corner. Each gate over 0.15 ns here gets a buf_16 beside
-    # it. The first round does it, so that the hold rounds see the new
-    # latency.
+    # The tree puts a buf_16 beside each clock gate. A gate whose clock pin
+    # is still over 0.15 ns here gets another, in the first round, so that
+    # the hold rounds see the new latency.
     if {![info exists ::env(FINAL)]} {
         set gate_buffers 0
         foreach inst [$block getInsts] {
@@ -278,48 +254,9 @@ if {$corner eq "slow"} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0 -max_buffer_percent 5
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set changed 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-    }
-    incr moved
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [pin_set $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
-    }
-}
+legalize_changes
+lassign [remove_changed_wires] moved changed
+puts "eco: $moved cells changed, $changed wires removed"
 
 # A round that changed nothing keeps its routes, since a detailed route of
 # the read-back chip costs about 50 minutes even with nothing to mend.
@@ -327,60 +264,9 @@ if {$changed == 0 && $moved == 0 && [llength [$block getInsts]] == [dict size $p
     puts "eco: no cell changed, routes kept"
     global_route -end_incremental
 } else {
-    # The router's reader joins a turn to the next segment when the point
-    # after the turn carries a wire extension, and then stops on the
-    # diagonal it made (DRT-1010, non-orthogonal wire). Each net with such a
-    # turn is routed again, and every other net keeps its wires.
-    set unreadable 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} {
-            continue
-        }
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set points {}
-        set turn 0
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                    $odb::dbWireDecoder_VWIRE]} {
-                set points {}
-            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-                lassign [$decoder getPoint] x y
-                if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 2} {
-                    lassign [lindex $points end-1] start_x start_y
-                    if {$x != $start_x && $y != $start_y} {
-                        set turn 1
-                        break
-                    }
-                }
-                lappend points [list $x $y]
-            }
-        }
-        if {$turn} {
-            odb::dbWire_destroy $wire
-            incr unreadable
-        }
-    }
-    puts "eco: $unreadable nets with a turn before an extension"
-    puts "eco: $changed wires removed"
-
-    global_route -end_incremental
-
-    # routing and fill
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
-    set round 0
-    while {$round < 3 && [check_antennas -report_file $reports/${stage}_antenna_$round.txt]} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
-        incr round
-    }
+    route_changes
 }
-check_antennas -report_file $reports/${stage}_antenna.txt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+finish_routes
 
 # database and views
 foreach net $port_nets {
@@ -397,7 +283,7 @@ if {[info exists ::env(FINAL)]} {
 exec env SOURCE_DB=$::env(TARGET_DB) SPEF=$out/${stage}_routed.spef \
     openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract_routed.log 2>@1
 foreach name $corners {
-    scaled_spef $out/${stage}_routed.spef $out/${stage}_$name.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
+    scaled_spef $out/${stage}_routed.spef $out/${stage}_$name.spef [dict get $spef_scale $name]
     read_spef -corner $name $out/${stage}_$name.spef
 }
 set handle [open $reports/${stage}_summary.txt w]

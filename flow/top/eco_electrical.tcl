@@ -50,48 +50,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # starting state
+source flow/top/eco_routes.tcl
 set block [ord::get_db_block]
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc pin_set {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [pin_set $net]
-    }
-}
-global_route -start_incremental
+record_start
 
 # parasitics, extracted and scaled per corner as in the change rounds
 exec env SOURCE_DB=$::env(SOURCE_DB) SPEF=$out/${stage}_nominal.spef \
     openroad -no_init -exit flow/top/extract.tcl > $out/logs/${stage}_extract.log 2>@1
 
-proc scaled_spef {source target scale} {
-    set input [open $source]
-    set output [open $target w]
-    set section ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)\s*$} $line -> head value]} {
-            set line $head[format %.6g [expr {$value * $scale}]]
-        } elseif {[regexp {^\*([A-Z_]+)} $line -> keyword]} {
-            set section $keyword
-        } elseif {$section eq "CAP" && [regexp {^(\d+\s.*\s)(\S+)\s*$} $line -> head value]} {
-            set line $head[format %.6g [expr {$value * $scale}]]
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-}
+source flow/spef.tcl
+
 proc read_scaled_spefs {spef} {
-    global out stage corners
+    global out stage corners spef_scale
     foreach name $corners {
-        scaled_spef $spef $out/${stage}_$name.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $name]
+        scaled_spef $spef $out/${stage}_$name.spef [dict get $spef_scale $name]
         read_spef -corner $name $out/${stage}_$name.spef
     }
 }
@@ -184,7 +156,7 @@ puts "eco: $upsized drivers upsized, [llength $left] over their limit before rou
 # with over 0.5 ns of output slew gets a buf_8 beside its output, which takes
 # the whole net.
 write_verilog $out/${stage}_source.v
-scaled_spef $views/6_final.spef $out/${stage}_lane_slow.spef 1.12
+scaled_spef $views/6_final.spef $out/${stage}_lane_slow.spef [dict get $spef_scale slow]
 exec env TARGETS=$reports/${stage}_flat_targets.txt FLAT_THRESHOLD=0.0 \
     FLAT_TOP_NETLIST=$out/${stage}_source.v FLAT_TOP_SPEF=$out/${stage}_slow.spef \
     FLAT_LANE_NETLIST=$views/6_final.v FLAT_LANE_SPEF=$out/${stage}_lane_slow.spef \
@@ -265,8 +237,8 @@ puts "eco: [dict size $weak_buffers] buf_1 on near paths upsized"
 # the fast corner in both modes (flow/top/flat_hold_targets.tcl), and each
 # chip endpoint under 0.03 ns of hold gets a delay cell ahead of it, where
 # its setup slack here leaves room for one (0.5 ns).
-scaled_spef $out/${stage}_nominal.spef $out/${stage}_fast.spef 0.88
-scaled_spef $views/6_final.spef $out/${stage}_lane_fast.spef 0.88
+scaled_spef $out/${stage}_nominal.spef $out/${stage}_fast.spef [dict get $spef_scale fast]
+scaled_spef $views/6_final.spef $out/${stage}_lane_fast.spef [dict get $spef_scale fast]
 set hold_pins {}
 foreach mode {func shift} {
     exec env TARGETS=$reports/${stage}_flat_hold_$mode.txt FLAT_MODE=$mode FLAT_THRESHOLD=0.03 \
@@ -299,89 +271,13 @@ dict for {name slack} $hold_pins {
 }
 puts "eco: $hold_buffers delay cells for flat hold"
 
-# Unchanged cells are locked while the resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set changed 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-    }
-    incr moved
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
-    }
-}
+legalize_changes
+lassign [remove_changed_wires] moved changed
 puts "eco: $moved cells resized or moved, $changed wires removed"
 
 # routing and fill
-# The router's reader stops on a turn joined to a wire extension
-# (DRT-1010); as in the change rounds, each net with such a turn is routed
-# again.
-set unreadable 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set points {}
-    set turn 0
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                $odb::dbWireDecoder_VWIRE]} {
-            set points {}
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 2} {
-                lassign [lindex $points end-1] start_x start_y
-                if {$x != $start_x && $y != $start_y} {
-                    set turn 1
-                    break
-                }
-            }
-            lappend points [list $x $y]
-        }
-    }
-    if {$turn} {
-        odb::dbWire_destroy $wire
-        incr unreadable
-    }
-}
-puts "eco: $unreadable nets with a turn before an extension"
-global_route -end_incremental
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
-set round 0
-while {$round < 3 && [check_antennas -report_file $reports/${stage}_antenna_$round.txt]} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
-    incr round
-}
-check_antennas -report_file $reports/${stage}_antenna.txt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+route_changes
+finish_routes
 
 # database and final views
 foreach net $port_nets {

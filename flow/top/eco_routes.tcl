@@ -1,0 +1,136 @@
+# Routing steps shared by the change rounds and the electrical round. Each
+# net whose pins are resized, moved or new loses its wires, and the router
+# draws it again with the rest left in place.
+
+proc pin_set {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc record_start {} {
+    global block placed pins
+    remove_fillers
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [pin_set $net]
+        }
+    }
+    global_route -start_incremental
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+proc legalize_changes {} {
+    global block placed
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# returns the cells changed and the wires removed
+proc remove_changed_wires {} {
+    global block placed pins
+    set changed 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr changed
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [pin_set $net]} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+    return [list $moved $changed]
+}
+
+# The router's reader joins a turn to the next segment when the point after
+# the turn carries a wire extension, and then stops on the diagonal it made
+# (DRT-1010, non-orthogonal wire). Each net with such a turn is routed again,
+# and every other net keeps its wires.
+proc remove_turned_wires {} {
+    global block
+    set unreadable 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points {}
+        set turn 0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} {
+                set points {}
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 2} {
+                    lassign [lindex $points end-1] start_x start_y
+                    if {$x != $start_x && $y != $start_y} {
+                        set turn 1
+                        break
+                    }
+                }
+                lappend points [list $x $y]
+            }
+        }
+        if {$turn} {
+            odb::dbWire_destroy $wire
+            incr unreadable
+        }
+    }
+    puts "eco: $unreadable nets with a turn before an extension"
+}
+
+proc route_changes {} {
+    global reports stage
+    remove_turned_wires
+    global_route -end_incremental
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+    set round 0
+    while {$round < 3 && [check_antennas -report_file $reports/${stage}_antenna_$round.txt]} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+        incr round
+    }
+}
+
+proc finish_routes {} {
+    global reports stage
+    check_antennas -report_file $reports/${stage}_antenna.txt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+}
