@@ -215,9 +215,28 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        The chip's tree aligns its registers to the first of these, and the
        chip's change rounds time the lane ports through them.
      - medium
-     - Open. The views are to read the routed lane's SPEF, which changes
-       every port arc the chip sees, so it waits for the lane and the chip
-       to be built again. Flat timing, which reads the lanes' netlists and
-       SPEFs, covers the chip meanwhile.
-     - a scratch rebuild of the lane's views after run chip-9;
-       ``make flat-timing``
+     - Fixed in run chip-10. The views read the routed lane's SPEF, scaled
+       per corner as sign-off scales it, and the clock tree paths became
+       1.284 and 1.550 ns at the slow corner. The chip's route stage still
+       times its own summary after an in-session extraction and shows the
+       same fault there, so its figures are not used.
+     - a scratch rebuild of the lane's views after run chip-9; run chip-10
+       (lane sign-off)
+   * - DR-23
+     - Across a lane's ports the chip's registers spread over 0.75 ns of
+       clock arrival on the routed chip (2.74 to 3.51 ns at the slow corner,
+       run chip-10), the hub's ungated registers early and bank 1's latest.
+       With the lane's own registers within 0.05 ns of each other, no lane
+       clock delay brings every port register within 0.300 ns of its
+       group's mean (best 0.38 ns). The bank clock gates' ``buf_16`` cells,
+       added after the tree was balanced, put the banks 0.30 ns behind the
+       hub at the tree stage, where chip-9 had 0.10 ns.
+     - medium
+     - The first change round measures the routed chip flat, trims every
+       clock leaf with a chip register more than 0.35 ns ahead of its
+       group's latest (655 ``buf_8`` on 297 leaves) and delays each lane's
+       clock pin to its group's best position, which the session estimates
+       at 0.243 ns. Not yet confirmed on routes: run chip-10 had not
+       finished its change rounds when recorded.
+     - run chip-10 (first change round's log); ``make clock-skew`` once the
+       rounds end

@@ -199,3 +199,23 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 routing markers; ``drc`` 847 Pad.fR only
      - 854,980
+   * - chip-10
+     - 8d83496
+     - lw_lane, ``LANES`` 3
+     - rebuilt with trimmed clock tree and SPEF-timed views, GDS, full sign-off (OPEN, mutants)
+     - +0.203
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 151,633
+   * - chip-10
+     - 573ff94
+     - ludwigite, ``LANES`` 3
+     - placed, clock tree with gate buffers, routed; first change round (clock alignment) not finished when recorded
+     - +0.063 (global route)
+     - 0
+     - +0.015 (global route, fast)
+     - 0
+     - 0 routing markers before the change rounds
+     - not measured

@@ -13,7 +13,7 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
-with only its mutant bar open (25 of 30 against 26). The three-lane chip is
+with only its mutant bar open (25 of 30 against 26, run chip-10). The three-lane chip is
 routed with no DRC markers, through four change rounds that take flat timing
 into their repair and an electrical round after them, to a sealed and filled
 GDS (run chip-9). Its sign-off gives SIGNOFF OPEN: 28 checks pass, setup,
@@ -26,13 +26,17 @@ stays open on the lanes' port registers. Each miss stands in
 
 ## Targets and results
 
-Figures are from run chip-9 (commit e54df3b for the flow), on the final
-database unless the row says otherwise.
+Lane figures are from run chip-10 (commit 8d83496). Chip figures are from
+run chip-9 (commit e54df3b for the flow), on the final database unless the
+row says otherwise. The chip's flow has since changed its clock tree and
+first change round (commit 573ff94), and run chip-10 of the chip had not
+finished its change rounds when these figures were recorded, so a chip built
+from this checkout is not yet measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.235 ns; chip +0.296 ns | chip-6 (lane), chip-9 |
-| Hold | no negative slack at slow and fast | lane +0.047 ns; chip func and shift +0.062 ns (fast) | chip-6 (lane), chip-9 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.203 ns; chip +0.296 ns | chip-10 (lane), chip-9 |
+| Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-10 (lane), chip-9 |
 | Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
 | Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
 | Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-9, sign-off `bench` |
@@ -43,7 +47,7 @@ database unless the row says otherwise.
 | DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-9 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-9 |
 | Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-9, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-6 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-10 |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` (Pad.fR `tool:` row) and `levels` (lane OPEN) open | chip-9 |
 
 ## Layout of the repository
@@ -112,15 +116,12 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Lane mutants. 25 of 30 are caught against a bar of 26. The five survivors
   change no lane port in any run or trace (reasons in `signoff/pending`), and
   while the lane's run is OPEN the chip's `levels` check stays open.
-- Clock skew. The lanes' port registers stand up to 0.43 ns from their group's
-  mean at the slow corner. They are clocked 0.19 to 0.41 ns after the chip's
-  registers across the ports, because the chip's tree aligns to the lane
-  view's `min_clock_tree_path`, and they spread behind the delay buffers that
-  the lane's tree puts ahead of its ungated registers. This needs the lane and
-  the chip's tree built again.
-- The electrical round (`flow/top/eco_electrical.tcl`) repeats the routing
-  and reporting steps of the change rounds (`flow/top/eco.tcl`) instead of
-  sharing them, because changing `eco.tcl` would run all four rounds again.
+- Clock skew. In run chip-9 the lanes' port registers stood up to 0.43 ns
+  from their group's mean at the slow corner. In run chip-10 the lane's own
+  port registers lie within 0.05 ns of each other, and the chip's registers
+  across the ports span 0.75 ns (DR-23). The first change round now trims
+  the chip's early clock leaves and delays each lane's clock pin from a flat
+  measurement. Its estimate is 0.243 ns, not yet confirmed on routes.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
