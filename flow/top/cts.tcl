@@ -59,6 +59,129 @@ proc lane_insertion {views} {
     return $delay
 }
 
+# registers behind a clock gate, found through the buffers of its tree
+proc gated_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set cell [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [$cell getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+# A tap moved up the tree can leave the buffer below it without loads.
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clk* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && [$net getITermCount] > 1} {
+                continue
+            }
+            puts "idle clock buffer removed: [$inst getName]"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+        }
+    }
+}
+
+# The chip's clk_core registers across each lane's ports, found as the
+# clock-skew script finds them, through data pins only.
+proc lane_port_groups {} {
+    set skipped {RESET_B SET_B SCE SCD}
+    set data_pins {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] ni $skipped} {
+            dict set data_pins [get_full_name $pin] 1
+        }
+    }
+    set groups {}
+    foreach lane [get_cells u_core/u_lane*] {
+        if {[get_property $lane ref_name] ne "lw_lane"} {
+            continue
+        }
+        set registers {}
+        foreach pin [get_pins -of_objects $lane] {
+            if {[get_property $pin lib_pin_name] eq "clk_core"} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set found [get_fanin -to $pin -startpoints_only -trace_arcs enabled]
+            } else {
+                set found {}
+                foreach end [get_fanout -from $pin -endpoints_only -trace_arcs enabled] {
+                    if {![dict exists $data_pins [get_full_name $end]]} {
+                        continue
+                    }
+                    foreach register [get_pins -of_objects [get_cells -of_objects $end]] {
+                        if {[get_property $register is_register_clock]} {
+                            lappend found $register
+                        }
+                    }
+                }
+            }
+            foreach register $found {
+                if {![get_property $register is_port] && [get_property $register is_register_clock]
+                        && [get_property [get_cells -of_objects $register] ref_name] ne "lw_lane"
+                        && [get_name [get_property $register clocks]] eq "clk_core"} {
+                    dict set registers [get_full_name $register] $register
+                }
+            }
+        }
+        dict set groups [get_full_name $lane] [dict values $registers]
+    }
+    return $groups
+}
+
+proc report_lane_groups {groups insertion} {
+    set lines {}
+    dict for {lane registers} $groups {
+        set lane_arrival [expr {[get_property [get_pins $lane/clk_core] arrival_max_rise] + $insertion}]
+        lassign [clock_arrivals $registers] late early first last
+        lappend lines [format "%-24s%.3f ns slow (%.3f to %.3f, %d registers), lane port registers %.3f ns" \
+            "[file tail $lane] chip side" $late $first $last [llength $registers] $lane_arrival]
+    }
+    return [join $lines \n]
+}
+
+# a buf_8 from a net further up the tree to a clock gate's buffer, placed
+# where the tree buffer that it skips stands
+proc tap_clock_gate {buffer_input net skipped name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    $tap_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $tap_net
+    $buffer_input disconnect
+    $buffer_input connect $tap_net
+    lassign [$skipped getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    estimate_parasitics -placement
+    return $inst
+}
+
 if {$start ne "repair"} {
     # bank read registers
     # The SRAM's clock-to-output leaves under 2 ns of the cycle at the slow
@@ -232,6 +355,7 @@ if {$start ne "repair"} {
     detailed_placement
     estimate_parasitics -placement
 
+
     # trunk drive
     # A buf_8 of the trunk drove 0.48 pF to bank 1's clock gate and the
     # registers beside it at 0.24 ns of slew, which left one register clock
@@ -292,6 +416,88 @@ if {$start ne "repair"} {
         estimate_parasitics -placement
         set stage_delay [expr {[lindex [clock_arrivals $registers] 0] - $arrival}]
         incr stage
+    }
+
+    # clock gate taps
+    # The tree builder takes the bank clock gates for sinks beside the lanes'
+    # clock pins, three buffers below the pad, and every bank's registers came
+    # 0.2 to 0.3 ns after the ungated registers across the lanes' ports,
+    # behind the gate, its buf_16 and the gated tree (run chip-11). A new
+    # buf_8 feeds each gate's buffer from one or two levels further up,
+    # placed where the skipped tree buffer stands, and the level that brings
+    # the bank's registers nearest the ungated ones is kept. The new buffer
+    # drives the long wire, so the trunk nets above take one pin each.
+    set ungated {}
+    set gated {}
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [string match *u_bank* [$inst getName]]} {
+            set pins [gated_registers $inst]
+            dict set gates $inst $pins
+            foreach pin $pins {
+                dict set gated [get_full_name $pin] 1
+            }
+        }
+    }
+    set members {}
+    dict for {lane lane_registers} [lane_port_groups] {
+        foreach pin $lane_registers {
+            dict set members [get_full_name $pin] $pin
+        }
+    }
+    dict for {name pin} $members {
+        if {![dict exists $gated $name]} {
+            lappend ungated $pin
+        }
+    }
+    set reference [lindex [clock_arrivals $ungated] 0]
+    set taps 0
+    dict for {gate pins} $gates {
+        set pins [lmap pin $pins {expr {[dict exists $members [get_full_name $pin]] ? $pin : [continue]}}]
+        if {![llength $pins]} {
+            continue
+        }
+        set buffer_input [[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] findITerm A]
+        set tap [$buffer_input getNet]
+        set best_late [expr {[lindex [clock_arrivals $pins] 0] - $reference}]
+        set best_level 0
+        set net $tap
+        for {set level 1} {$level <= 2} {incr level} {
+            set skipped [[$net getFirstOutput] getInst]
+            if {![string match sg13g2_buf_* [[$skipped getMaster] getName]]} {
+                break
+            }
+            set net [[$skipped findITerm A] getNet]
+            set inst [tap_clock_gate $buffer_input $net $skipped clkgate_tap_$taps]
+            set late [expr {[lindex [clock_arrivals $pins] 0] - $reference}]
+            puts [format "clock gate taps: %s level %d, registers %+.3f ns from the ungated %.3f ns" \
+                [$gate getName] $level $late $reference]
+            set tap_net [[$inst findITerm X] getNet]
+            $buffer_input disconnect
+            $buffer_input connect $tap
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $tap_net
+            estimate_parasitics -placement
+            if {abs($late) < abs($best_late) - 0.03} {
+                set best_late $late
+                set best_level $level
+            }
+        }
+        if {$best_level > 0} {
+            set net $tap
+            for {set level 0} {$level < $best_level} {incr level} {
+                set skipped [[$net getFirstOutput] getInst]
+                set net [[$skipped findITerm A] getNet]
+            }
+            set inst [tap_clock_gate $buffer_input $net $skipped clkgate_tap_$taps]
+            if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.15} {
+                replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+                estimate_parasitics -placement
+            }
+            incr taps
+        }
+        puts [format "clock gate taps: %s from level %d, registers %+.3f ns from the ungated" \
+            [$gate getName] $best_level [expr {[lindex [clock_arrivals $pins] 0] - $reference}]]
     }
     detailed_placement
     write_db $out/5_1_tree.odb
@@ -422,6 +628,7 @@ foreach {label pins} [list "lane clock pins" $lane_pins "core registers" $core_r
 }
 puts $summary [format "%-24s%.3f ns slow" "lane port registers" \
     [expr {[lindex [clock_arrivals $lane_pins] 0] + [lane_insertion $views]}]]
+puts $summary [report_lane_groups [lane_port_groups] [lane_insertion $views]]
 puts $summary "slew violations         [sta::max_slew_violation_count]"
 puts $summary "cap violations          [sta::max_capacitance_violation_count]"
 puts $summary "fanout violations       [sta::max_fanout_violation_count]"

@@ -130,6 +130,12 @@ unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 
+# setup repair
+# The fanout repair strings buf_1 cells along nets of eight loads or more,
+# and a bank's out_valid reached the seam engine through six of them, 0.49 ns
+# short at the slow corner (run chip-11).
+repair_timing -setup -setup_margin 0.1
+
 # legalization
 detailed_placement
 optimize_mirroring
