@@ -139,19 +139,10 @@ proc delay_stage {driver head cell name} {
     return [list $head [expr {$after - $before}]]
 }
 
-proc align_clocks {} {
-    global groups block lane_shift register_shift root_shift
-    report_groups before
-
-    # early leaves
-    # A chip register more than 0.35 ns ahead of the latest one of a group it
-    # belongs to is made later with its whole leaf. Up to four buf_8 stages
-    # go in beside the leaf's buffer, and every register on the leaf moves
-    # with them. Across the lanes' ports the chip's registers spread over
-    # 0.75 ns, the hub's early and a few of bank 1's latest (run chip-10), and
-    # since most of them sit early, the group's mean stays low unless the
-    # window is narrow.
-    set window 0.35
+# leaves that hold a chip register more than window ahead of the latest
+# chip register of one of its groups, with the shift each wants
+proc early_leaves {window} {
+    global groups
     set leaves {}
     dict for {group sides} $groups {
         set top [dict get $sides top]
@@ -162,24 +153,77 @@ proc align_clocks {} {
             if {$wanted <= 0} {
                 continue
             }
-            set net [[sta::sta_to_db_pin [clock_pin $name]] getNet]
-            set leaf [$net getName]
+            set leaf [[[sta::sta_to_db_pin [clock_pin $name]] getNet] getName]
             if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $wanted} {
                 dict set leaves $leaf $wanted
             }
         }
     }
+    return $leaves
+}
+
+# the clock pins of a leaf's registers
+proc leaf_sinks {leaf} {
+    set sinks {}
+    foreach iterm [[[ord::get_db_block] findNet $leaf] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [string map {\\ {}} [[$iterm getInst] getName]]/CLK
+        }
+    }
+    return $sinks
+}
+
+# The worst group deviation once every leaf has taken its shift, rounded up
+# to whole 0.1 ns stages of at most four.
+proc predicted_deviation {leaves} {
+    global groups register_shift
+    set saved $register_shift
+    dict for {leaf wanted} $leaves {
+        set shift [expr {min(0.4, 0.1 * ceil($wanted / 0.1 - 1e-6))}]
+        foreach name [leaf_sinks $leaf] {
+            set value [expr {[dict exists $register_shift $name] ? [dict get $register_shift $name] : 0.0}]
+            dict set register_shift $name [expr {$value + $shift}]
+        }
+    }
+    set worst 0.0
+    foreach group [dict keys $groups] {
+        set worst [expr {max($worst, [lindex [best_shift $group] 1])}]
+    }
+    set register_shift $saved
+    return $worst
+}
+
+proc align_clocks {} {
+    global groups block lane_shift register_shift root_shift
+    report_groups before
+
+    # early leaves
+    # A chip register more than a window ahead of the latest one of a group
+    # it belongs to is made later with its whole leaf. Up to four buf_8
+    # stages go in beside the leaf's buffer, and every register on the leaf
+    # moves with them. The widest window whose predicted deviation stays
+    # within 0.25 ns is taken, because the 0.35 ns window put 655 buffers on
+    # 297 leaves and the round's detailed route then crawled (run chip-10).
+    set chosen {}
+    foreach window {0.60 0.55 0.50 0.45 0.40 0.35 0.30} {
+        set leaves [early_leaves $window]
+        set deviation [predicted_deviation $leaves]
+        puts [format "clock alignment: window %.2f ns, %d leaves, predicted deviation %.3f ns" \
+            $window [dict size $leaves] $deviation]
+        if {$chosen eq "" || $deviation < [lindex $chosen 1]} {
+            set chosen [list $leaves $deviation]
+        }
+        if {$deviation <= 0.25} {
+            set chosen [list $leaves $deviation]
+            break
+        }
+    }
+    set leaves [lindex $chosen 0]
     set count [dict size $leaves]
     set trimmed 0
     dict for {leaf wanted} $leaves {
-        set net [$block findNet $leaf]
-        set driver [[$net getFirstOutput] getInst]
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend sinks [string map {\\ {}} [[$iterm getInst] getName]]/CLK
-            }
-        }
+        set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+        set sinks [leaf_sinks $leaf]
         set shift 0.0
         set head [get_pins [$driver getName]/X]
         for {set stage 0} {$stage < 4 && $shift < $wanted} {incr stage} {
