@@ -65,11 +65,43 @@ proc clock_pin {name} {
 set lane_shift {}
 set register_shift {}
 set root_shift 0.0
+
+# bank clock gates
+# The bank clock gates hang on the lanes' branch of the tree, beside the
+# lanes' clock pins, so a stage at the register tree's root leaves the banks
+# where they are. Each gate's registers are found through the buffers of its
+# tree and move with stages ahead of the gate's own buffer.
+set gated {}
+set gate_registers {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || ![string match *u_bank* [$inst getName]]} {
+        continue
+    }
+    set names {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set name [string map {\\ {}} [$cell getName]]/CLK
+                lappend names $name
+                dict set gated $name 1
+            }
+        }
+    }
+    dict set gate_registers $inst $names
+}
 proc arrivals {group side} {
-    global flat groups lane_shift register_shift root_shift
+    global flat groups lane_shift register_shift root_shift gated
     set values {}
     foreach name [dict get $groups $group $side] {
-        set value [expr {[dict get $flat $name] + ($side eq "lane" ? 0.0 : $root_shift)}]
+        set value [expr {[dict get $flat $name] + ($side eq "lane" || [dict exists $gated $name] ? 0.0 : $root_shift)}]
         if {$side eq "lane" && [dict exists $lane_shift $group]} {
             set value [expr {$value + [dict get $lane_shift $group]}]
         } elseif {$side eq "top" && [dict exists $register_shift $name]} {
@@ -193,9 +225,75 @@ proc predicted_deviation {leaves} {
     return $worst
 }
 
+# mean of the chip's port registers of every group, those behind bank
+# clock gates or the rest
+proc top_mean {behind_gates} {
+    global groups gated
+    set values {}
+    dict for {group sides} $groups {
+        foreach name [dict get $sides top] value [arrivals $group top] {
+            if {[dict exists $gated $name] == $behind_gates} {
+                dict set values $name $value
+            }
+        }
+    }
+    return [mean [dict values $values]]
+}
+
+# mean of a gate's registers that are port registers
+proc gate_mean {gate} {
+    global groups gate_registers
+    set members [dict get $gate_registers $gate]
+    set values {}
+    dict for {group sides} $groups {
+        foreach name [dict get $sides top] value [arrivals $group top] {
+            if {$name in $members} {
+                dict set values $name $value
+            }
+        }
+    }
+    return [expr {[dict size $values] ? [mean [dict values $values]] : ""}]
+}
+
+# buf_8 stages ahead of a gate's buffer, each counted as the change of that
+# buffer's output arrival, until the gate's registers have moved by wanted
+proc delay_gate {gate wanted name} {
+    global gate_registers register_shift
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set input [get_pins [$buffer getName]/A]
+    set output [get_pins [$buffer getName]/X]
+    set shift 0.0
+    set stage_delay 0.1
+    for {set stage 0} {$stage < 6 && $shift < $wanted - 0.5 * $stage_delay} {incr stage} {
+        set before [get_property $output arrival_max_rise]
+        buffer_ahead $input sg13g2_buf_8 ${name}_$stage
+        set stage_delay [expr {[get_property $output arrival_max_rise] - $before}]
+        set shift [expr {$shift + $stage_delay}]
+    }
+    foreach register [dict get $gate_registers $gate] {
+        set value [expr {[dict exists $register_shift $register] ? [dict get $register_shift $register] : 0.0}]
+        dict set register_shift $register [expr {$value + $shift}]
+    }
+    return [list $stage $shift]
+}
+
 proc align_clocks {} {
-    global groups block lane_shift register_shift root_shift
+    global groups block lane_shift register_shift root_shift gate_registers
     report_groups before
+
+    # banks to the rest of the chip
+    set index 0
+    dict for {gate names} $gate_registers {
+        set bank [gate_mean $gate]
+        if {$bank eq ""} {
+            continue
+        }
+        set wanted [expr {[top_mean 0] - $bank}]
+        lassign [delay_gate $gate $wanted clock_align_bank_$index] stages shift
+        puts [format "clock alignment: %s registers %+.3f ns from the rest, %d buffers, %+.3f ns" \
+            [$gate getName] [expr {-$wanted}] $stages $shift]
+        incr index
+    }
 
     # early leaves
     # A chip register more than a window ahead of the latest one of a group
@@ -264,6 +362,14 @@ proc align_clocks {} {
         incr stages
     }
     puts [format "clock alignment: %d buffers at the register tree root, %.3f ns of %.3f ns" $stages $root_shift $root_delay]
+    if {$root_shift > 0} {
+        set index 0
+        dict for {gate names} $gate_registers {
+            lassign [delay_gate $gate $root_shift clock_align_root_bank_$index] stages shift
+            puts [format "clock alignment: %s %d buffers with the root, %+.3f ns" [$gate getName] $stages $shift]
+            incr index
+        }
+    }
 
     # A lane's clock pin loads its net with 0.09 pF of the lane's tree,
     # against 0.008 pF for a buf_8, so a buffer ahead of it also speeds up
