@@ -232,11 +232,13 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        added after the tree was balanced, put the banks 0.30 ns behind the
        hub at the tree stage, where chip-9 had 0.10 ns.
      - medium
-     - The first change round measures the routed chip flat, trims every
-       clock leaf with a chip register more than 0.35 ns ahead of its
-       group's latest (655 ``buf_8`` on 297 leaves) and delays each lane's
-       clock pin to its group's best position, which the session estimates
-       at 0.243 ns. Not yet confirmed on routes: run chip-10 had not
-       finished its change rounds when recorded.
-     - run chip-10 (first change round's log); ``make clock-skew`` once the
+     - The tree feeds each bank gate's buffer from one or two levels further
+       up with a new ``buf_8`` (run chip-11), and the span on routes fell to
+       0.47 ns (2.58 to 3.05 ns). The first change round moves each bank
+       with stages ahead of its gate's buffer and each lane's clock pin to
+       its group's best position, with a leaf trim only where the predicted
+       deviation needs one, which the session estimates at 0.240 ns with 10
+       buffers. Not yet confirmed on routes: that round's detailed route had
+       not converged when recorded.
+     - runs chip-10 and chip-11 (first change round's log); ``make clock-skew`` once the
        rounds end

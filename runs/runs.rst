@@ -219,3 +219,23 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 routing markers before the change rounds
      - not measured
+   * - chip-11
+     - 7c1e983
+     - lw_lane, ``LANES`` 3
+     - rebuilt on a new machine, GDS, full sign-off (OPEN, mutants), same as chip-10
+     - +0.203
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 151,633
+   * - chip-11
+     - 7c1e983, e573dc5
+     - ludwigite, ``LANES`` 3
+     - placed with setup repair (+0.165 placed), bank gates tapped higher in the tree, routed; first change round's detailed route not converged when recorded
+     - +0.066 (global route)
+     - 0
+     - +0.050 (global route, fast)
+     - 0
+     - 0 routing markers before the change rounds; 10 in the first round at pass 41
+     - 767,974 (placed)

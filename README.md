@@ -13,7 +13,7 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
-with only its mutant bar open (25 of 30 against 26, run chip-10). The three-lane chip is
+with only its mutant bar open (25 of 30 against 26, runs chip-10 and chip-11). The three-lane chip is
 routed with no DRC markers, through four change rounds that take flat timing
 into their repair and an electrical round after them, to a sealed and filled
 GDS (run chip-9). Its sign-off gives SIGNOFF OPEN: 28 checks pass, setup,
@@ -26,17 +26,19 @@ stays open on the lanes' port registers. Each miss stands in
 
 ## Targets and results
 
-Lane figures are from run chip-10 (commit 8d83496). Chip figures are from
-run chip-9 (commit e54df3b for the flow), on the final database unless the
-row says otherwise. The chip's flow has since changed its clock tree and
-first change round (commit 573ff94), and run chip-10 of the chip had not
-finished its change rounds when these figures were recorded, so a chip built
-from this checkout is not yet measured.
+Lane figures are from run chip-11 (commit 7c1e983), which rebuilt the lane
+on a new machine with the same views and figures as run chip-10. Chip
+figures are from run chip-9 (commit e54df3b for the flow), on the final
+database unless the row says otherwise. The chip's flow has since changed
+its placement, clock tree and first change round (commits 7c1e983 and
+e573dc5). Run chip-11 placed and routed the chip with that flow, and its
+first change round had not finished when these figures were recorded, so a
+chip built from this checkout is measured only up to the route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.203 ns; chip +0.296 ns | chip-10 (lane), chip-9 |
-| Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-10 (lane), chip-9 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.203 ns; chip +0.296 ns | chip-11 (lane), chip-9 |
+| Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-11 (lane), chip-9 |
 | Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
 | Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
 | Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-9, sign-off `bench` |
@@ -47,7 +49,8 @@ from this checkout is not yet measured.
 | DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-9 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-9 |
 | Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-9, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-10 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30) | chip-11 |
+| Placed timing | within 5% of the period at the slow corner | lane +0.033 ns; chip +0.165 ns | chip-11, `reports/4_place_summary.txt` |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` (Pad.fR `tool:` row) and `levels` (lane OPEN) open | chip-9 |
 
 ## Layout of the repository
@@ -119,9 +122,13 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Clock skew. In run chip-9 the lanes' port registers stood up to 0.43 ns
   from their group's mean at the slow corner. In run chip-10 the lane's own
   port registers lie within 0.05 ns of each other, and the chip's registers
-  across the ports span 0.75 ns (DR-23). The first change round now trims
-  the chip's early clock leaves and delays each lane's clock pin from a flat
-  measurement. Its estimate is 0.243 ns, not yet confirmed on routes.
+  across the ports spanned 0.75 ns (DR-23). Run chip-11 feeds the bank clock
+  gates from higher in the tree, and on its routes that span is 0.47 ns. Its
+  first change round moves the banks and the lanes' clock pins with 10
+  buffers, for a session estimate of 0.240 ns, but that round's detailed
+  route had not converged when recorded, so the figure is not confirmed.
+- The first change round's detailed route stalls at 10 to 17 markers, in
+  chip-10 and in chip-11, where the rounds of chip-8 and chip-9 ended at 0.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
