@@ -113,16 +113,24 @@ proc remove_turned_wires {} {
     puts "eco: $unreadable nets with a turn before an extension"
 }
 
+# A route that does not converge is stopped after 25 passes, so that a
+# round ends with its markers reported instead of running on for hours
+# (chip-11's first round held 12 to 17 markers from pass 20 to pass 48).
+proc route_detail {} {
+    global reports stage
+    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+}
+
 proc route_changes {} {
     global reports stage
     remove_turned_wires
     global_route -end_incremental
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+    route_detail
     set round 0
     while {$round < 3 && [check_antennas -report_file $reports/${stage}_antenna_$round.txt]} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+        route_detail
         incr round
     }
 }
