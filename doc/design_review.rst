@@ -237,8 +237,8 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument.
        0.47 ns (2.58 to 3.05 ns). The first change round moves each bank
        with stages ahead of its gate's buffer and each lane's clock pin to
        its group's best position, with a leaf trim only where the predicted
-       deviation needs one, which the session estimates at 0.240 ns with 10
-       buffers. Not yet confirmed on routes: that round's detailed route had
-       not converged when recorded.
-     - runs chip-10 and chip-11 (first change round's log); ``make clock-skew`` once the
-       rounds end
+       deviation needs one, with 10 buffers. On that round's routes every
+       lane's port registers lie within 0.300 ns of their group's mean at
+       every corner and in both modes (worst 0.300 ns at the slow corner).
+     - runs chip-10 and chip-11; ``make clock-skew`` on the first change
+       round's netlist of chip-11

@@ -10,7 +10,8 @@ OPEN, 27 passed, open only ``mutants`` (25 of 30), setup +0.203 ns, hold
 does not build it) and failed ``drc`` and ``lvs`` on the missing file, so
 ``make lane-final`` was run and the sign-off again. The chip was built from
 placement at 12 threads with the flow of commit 7c1e983 up to the route,
-and e573dc5 for the change rounds.
+e573dc5 for the first tries of the first change round, and d868d91 for its
+last try.
 
 Placement
 ---------
@@ -96,14 +97,95 @@ wires for its detailed route.
 That route did not converge as the rounds of chip-8 and chip-9 did. It went
 from 7,488 markers to 17 in 20 passes and then stayed between 10 and 17
 markers, with each pass taking longer (3 minutes at pass 40). Run chip-10's
-first round had stalled the same way at 11 markers, with 655 alignment
-buffers where this round has 10, so the stall does not come from their
-count. The markers' report is written only when the route ends, and the
-cause had not been read when this record was written.
+first round had stalled the same way at 11 markers.
 
-Not yet run on chip-11: the later change rounds, the electrical round, the
-GDS, the own flat checks (``make flat-timing``, ``make clock-skew``) and
-the chip's sign-off. The README's chip figures stay those of run chip-9.
+Stalled route
+-------------
+
+The round was run again with the router's markers written every five
+passes (``-drc_report_iter_step 5``). The router is deterministic at 12
+threads, and the second run followed the first marker for marker::
+
+    pass      0     5    10    15    20    21 to 27
+    markers   7488  531  125   38    15    12
+
+From pass 5 on, every marker lay in one 80 um square at the south-west
+corner of lane 1 (x 1617 to 1698 um, y 1589 to 1694 um), where the hub's
+routes turn into the arms of bank 0 and bank 1 and the rows end against the
+lane. A TopMetal1 stripe of VDD crosses that corner at x 1668 to 1674 um,
+with a via stack from Metal1 to Metal5 on every VDD rail. Eleven of the 15
+markers at pass 20 were signal wires forced across those stacks::
+
+    violation type: Short
+        srcs: net:VDD net:u_core/u_xbar/net17868
+        bbox = (1671.2600, 1670.6150) - (1671.4600, 1670.9050) on Layer Metal2
+    violation type: Short
+        srcs: net:VDD net:clkgate_tap_1_net
+        bbox = (1668.8600, 1678.1750) - (1669.0600, 1678.4650) on Layer Metal4
+
+A replay of the round up to its legalization listed its 216 changes. In
+that square they were 12 gates that setup repair had upsized (11
+``nand2_1`` of the crossbar to ``nand2_2`` and one ``nor4_1``), one of
+them beside the stack at the end of its row.
+
+A first fix stopped the route after 20 passes and removed the wires of
+every net on a cell within 10 um of a marker (359 nets) to route the corner
+again. That second route went from 2,915 markers to 171 in 10 passes, worse
+than the first, so it was stopped and the change dropped.
+
+``flow/top/eco.tcl`` now gives every cell within 80 um of a lane's corner
+that faces the core centre back its size after each round's repair (a
+``dont_touch`` on those cells made the resizer stop with RSZ-3006, since it
+refuses to buffer a net with such a load). ``flow/top/eco_routes.tcl`` stops
+a detailed route after 25 passes and writes its markers every five. With the
+12 corner gates given back, the round's other 204 changes were those of the
+first try, and 361 wires were removed. The route went::
+
+    pass                       0     5    10 to 25
+    markers                    5523  5    1
+    after 12 antenna diodes    586   7    5 (pass 25)
+    after 3 antenna diodes     33    5    5 (pass 25), no antenna violation left
+
+The five markers left are Metal3 shorts with the same via stack, at
+y 1678.22 um, on three nets (``u_core/u_xbar/_1964_``, ``_1965_`` and
+``u_core/u_seam/resp_count[1]``). The round took 4,971 s. Its own timing at
+the slow corner, with the lane pins corrected from flat timing::
+
+    func slow setup         -0.954 ns before, -0.508 ns after
+    func slow hold          -0.166 ns before, 0.105 ns after
+    slew violations         16
+
+The corner is tight in any round. At each VDD rail the stripe's via stacks
+block every Metal2 and Metal4 track from x 1668 to 1674 um, and the rows
+end 1.5 um east of the stacks, 5 um short of the lane. The full route of the chip cleared it
+with every net free, but a round's route, with most wires fixed, has not.
+
+Clock skew after the first round
+--------------------------------
+
+``make clock-skew`` was run on the first round's routed netlist and SPEF
+(``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set to them, the lane as
+built). The lanes' port registers now stand within the limit at every
+corner and in both modes, at the slow corner by a margin of 0 to 4 ps::
+
+    mode   corner           group  clock     lane pins  lane/pad  top   mean ns  top mean ns  worst ns  limit ns  result
+    func   slow_1p08V_125C  lane0  clk_core  177        256       1048  3.152    3.041        -0.297    0.300     held
+    func   slow_1p08V_125C  lane1  clk_core  177        256       1048  3.150    3.041        -0.296    0.300     held
+    func   slow_1p08V_125C  lane2  clk_core  177        256       1048  3.166    3.041        -0.300    0.300     held
+
+The session had estimated 0.240 ns. The check still fails on three other
+items, which the first round's netlist shows and the later rounds were
+not run to address::
+
+    fail func typ_1p20V_25C: clk_core slew 214 ps at u_core/u_bank1/edge_steps[19]$_DFF_PN0_/CLK, 1 clock pins over 150 ps
+    fail func typ_1p20V_25C: desc_clk_div slew 158 ps at u_core/u_desc_reset/stage[0]$_DFF_PN0_/CLK, 2 clock pins over 150 ps
+    fail shift slow_1p08V_125C: pad clk_core port registers, 4 more than their limit from the mean 2.477 ns, worst +0.941 ns at u_core/u_desc_reset/stage[1]$_DFF_PN0_/CLK
+    SKEW FAIL
+
+Not run on chip-11: the later change rounds to their end (the second
+round was started and stopped at the end of the session), the electrical
+round, the GDS, ``make flat-timing`` and the chip's sign-off. The README's
+chip figures stay those of run chip-9.
 
 Picture of the routed chip before the change rounds
 (``scripts/layout_image.tcl`` on ``6_route.odb``):

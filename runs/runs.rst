@@ -230,12 +230,12 @@ um2. Records are in this folder under the run's name.
      - 0
      - 151,633
    * - chip-11
-     - 7c1e983, e573dc5
+     - 7c1e983, e573dc5, d868d91
      - ludwigite, ``LANES`` 3
-     - placed with setup repair (+0.165 placed), bank gates tapped higher in the tree, routed; first change round's detailed route not converged when recorded
+     - placed with setup repair (+0.165 placed), bank gates tapped higher in the tree, routed; first change round stalled at lane 1's corner, then run to its end with the corner cells given back their size (d868d91); lanes' port skew within 0.300 on its routes
      - +0.066 (global route)
      - 0
      - +0.050 (global route, fast)
      - 0
-     - 0 routing markers before the change rounds; 10 in the first round at pass 41
+     - 0 routing markers before the change rounds; 12 in the first round's stalled tries at pass 27, 5 at the end of its try with the corner cells given back their size
      - 767,974 (placed)

@@ -21,8 +21,7 @@ hold, capacitance and slew among them, and only `drc` and `levels` are open
 on pending rows. `levels` stays open while the lane is OPEN,
 and the kit's bond-pad markers Pad.fR stand as a `tool:` row. Timed flat with
 the lanes' netlists, the chip meets setup and hold. The clock-skew script
-stays open on the lanes' port registers. Each miss stands in
-`signoff/pending` with its figure.
+stays open. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,8 +31,9 @@ figures are from run chip-9 (commit e54df3b for the flow), on the final
 database unless the row says otherwise. The chip's flow has since changed
 its placement, clock tree and first change round (commits 7c1e983 and
 e573dc5). Run chip-11 placed and routed the chip with that flow, and its
-first change round had not finished when these figures were recorded, so a
-chip built from this checkout is measured only up to the route.
+first change round ended with 5 DRC markers, and the later rounds were not
+run to their end, so a chip built from this checkout is measured only up to
+the route and, for clock skew, up to that first round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,6 +41,7 @@ chip built from this checkout is measured only up to the route.
 | Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-11 (lane), chip-9 |
 | Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
 | Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
+| Clock skew, first change round | within the lane's budget | lane port registers within 0.300 ns of their group's mean at every corner (worst -0.300 ns at slow); fails on 214 ps of clock slew at one bank 1 pin and 158 ps at two `desc_clk_div` pins (typical), and on four shift registers of the descriptor reset synchronizer at +0.941 ns (limit 0.800 ns) | chip-11, `make clock-skew` on that round's netlist |
 | Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-9, sign-off `bench` |
 | Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-9 |
 | Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-7, `make check-floorplan` |
@@ -120,15 +121,19 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   change no lane port in any run or trace (reasons in `signoff/pending`), and
   while the lane's run is OPEN the chip's `levels` check stays open.
 - Clock skew. In run chip-9 the lanes' port registers stood up to 0.43 ns
-  from their group's mean at the slow corner. In run chip-10 the lane's own
-  port registers lie within 0.05 ns of each other, and the chip's registers
-  across the ports spanned 0.75 ns (DR-23). Run chip-11 feeds the bank clock
-  gates from higher in the tree, and on its routes that span is 0.47 ns. Its
-  first change round moves the banks and the lanes' clock pins with 10
-  buffers, for a session estimate of 0.240 ns, but that round's detailed
-  route had not converged when recorded, so the figure is not confirmed.
-- The first change round's detailed route stalls at 10 to 17 markers, in
-  chip-10 and in chip-11, where the rounds of chip-8 and chip-9 ended at 0.
+  from their group's mean at the slow corner. Run chip-11 feeds the bank
+  clock gates from higher in the tree, and its first change round moves the
+  banks and the lanes' clock pins with 10 buffers. On that round's routes
+  every lane group is within its 0.300 ns, with no margin left at the slow
+  corner. The script still fails there on three clock slew pins at the
+  typical corner and on four registers of the descriptor reset synchronizer
+  in shift, and the later rounds, which would have been measured last, were
+  not run to their end.
+- The change rounds' detailed routes do not clear the south-west corner of
+  lane 1, where a VDD stripe's via stacks cross the hub's routes. Chip-11's
+  first round stalled there at 12 to 17 markers until the cells at the
+  lanes' corners were given back their size after repair, and then ended
+  with 5 markers (run chip-11).
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
