@@ -182,6 +182,12 @@ not run to address::
     fail shift slow_1p08V_125C: pad clk_core port registers, 4 more than their limit from the mean 2.477 ns, worst +0.941 ns at u_core/u_desc_reset/stage[1]$_DFF_PN0_/CLK
     SKEW FAIL
 
+In shift every domain runs on ``clk_core``, and the pad group holds both
+the SPI registers, clocked at 2.18 ns at the slow corner, and the descriptor
+port's registers behind the divided clock's gate, at 3.25 to 3.42 ns. Whether
+the first round's root stage (+0.116 ns) moved the one and not the other
+was not traced, and chip-9's figure for this item was not measured again.
+
 Not run on chip-11: the later change rounds to their end (the second
 round was started and stopped at the end of the session), the electrical
 round, the GDS, ``make flat-timing`` and the chip's sign-off. The README's
