@@ -104,7 +104,7 @@ Stalled route
 
 The round was run again with the router's markers written every five
 passes (``-drc_report_iter_step 5``). The router is deterministic at 12
-threads, and the second run followed the first marker for marker::
+threads, and the second run gave the first one's marker counts::
 
     pass      0     5    10    15    20    21 to 27
     markers   7488  531  125   38    15    12
@@ -124,7 +124,7 @@ markers at pass 20 were signal wires forced across those stacks::
         bbox = (1668.8600, 1678.1750) - (1669.0600, 1678.4650) on Layer Metal4
 
 A replay of the round up to its legalization listed its 216 changes. In
-that square they were 12 gates that setup repair had upsized (11
+that square they were 12 gates that the round's repair had upsized (11
 ``nand2_1`` of the crossbar to ``nand2_2`` and one ``nor4_1``), one of
 them beside the stack at the end of its row.
 
@@ -157,8 +157,9 @@ the slow corner, with the lane pins corrected from flat timing::
 
 The corner is tight in any round. At each VDD rail the stripe's via stacks
 block every Metal2 and Metal4 track from x 1668 to 1674 um, and the rows
-end 1.5 um east of the stacks, 5 um short of the lane. The full route of the chip cleared it
-with every net free, but a round's route, with most wires fixed, has not.
+end 1.5 um east of the stacks, 5 um short of the lane. The full route of
+the chip cleared it with every net free, but a round's route, with most
+wires fixed, has not.
 
 Clock skew after the first round
 --------------------------------
@@ -173,7 +174,7 @@ corner and in both modes, at the slow corner by a margin of 0 to 4 ps::
     func   slow_1p08V_125C  lane1  clk_core  177        256       1048  3.150    3.041        -0.296    0.300     held
     func   slow_1p08V_125C  lane2  clk_core  177        256       1048  3.166    3.041        -0.300    0.300     held
 
-The session had estimated 0.240 ns. The check still fails on three other
+The round's own estimate had been 0.240 ns. The check still fails on three other
 items, which the first round's netlist shows and the later rounds were
 not run to address::
 
@@ -189,7 +190,7 @@ the first round's root stage (+0.116 ns) moved the one and not the other
 was not traced, and chip-9's figure for this item was not measured again.
 
 Not run on chip-11: the later change rounds to their end (the second
-round was started and stopped at the end of the session), the electrical
+round was started and had not ended when this was recorded), the electrical
 round, the GDS, ``make flat-timing`` and the chip's sign-off. The README's
 chip figures stay those of run chip-9.
 
