@@ -41,7 +41,7 @@ the route and, for clock skew, up to that first round.
 | Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-11 (lane), chip-9 |
 | Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
 | Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
-| Clock skew, first change round | within the lane's budget | lane port registers within 0.300 ns of their group's mean at every corner (worst -0.300 ns at slow); fails on 214 ps of clock slew at one bank 1 pin and 158 ps at two `desc_clk_div` pins (typical), and on four shift registers of the descriptor reset synchronizer at +0.941 ns (limit 0.800 ns) | chip-11, `make clock-skew` on that round's netlist |
+| Clock skew, first change round | within the lane's budget | lane port registers within 0.300 ns of their group's mean at every corner (worst -0.300 ns at slow); fails on 214 ps of clock slew at one bank 1 pin and 158 ps at two `desc_clk_div` pins (typical), and in shift on four descriptor port registers, up to +0.941 ns at the descriptor reset synchronizer (limit 0.800 ns) | chip-11, `make clock-skew` on that round's netlist |
 | Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-9, sign-off `bench` |
 | Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-9 |
 | Utilization | 50% | 54.9% placed, counted flat with the lanes' cells | chip-7, `make check-floorplan` |
@@ -125,10 +125,10 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   clock gates from higher in the tree, and its first change round moves the
   banks and the lanes' clock pins with 10 buffers. On that round's routes
   every lane group is within its 0.300 ns, with no margin left at the slow
-  corner. The script still fails there on three clock slew pins at the
-  typical corner and on four registers of the descriptor reset synchronizer
-  in shift, and the later rounds, which would have been measured last, were
-  not run to their end.
+  corner. The script still fails on three clock pins over the slew limit at
+  the typical corner, and in shift on four descriptor port registers that
+  stand up to 0.941 ns after their group's mean. The later rounds were not
+  run to their end.
 - The change rounds' detailed routes do not clear the south-west corner of
   lane 1, where a VDD stripe's via stacks cross the hub's routes. Chip-11's
   first round stalled there at 12 to 17 markers until the cells at the
