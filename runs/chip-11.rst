@@ -189,8 +189,15 @@ port's registers behind the divided clock's gate, at 3.25 to 3.42 ns. Whether
 the first round's root stage (+0.116 ns) moved the one and not the other
 was not traced, and chip-9's figure for this item was not measured again.
 
-Not run on chip-11: the later change rounds to their end (the second
-round was started and had not ended when this was recorded), the electrical
+The second round (func, fast corner, hold) added 82 cells, took 2,416 s
+and repaired hold from -0.016 to +0.007 ns. Its route left 4 markers, again
+Metal3 shorts on the same via stack (``_1964_`` and ``resp_count[1]``)::
+
+    func fast hold          -0.016 ns before, 0.007 ns after
+    slew violations         14
+
+Not run on chip-11: the third and fourth change rounds to their end (the
+third was started and had not ended when this was recorded), the electrical
 round, the GDS, ``make flat-timing`` and the chip's sign-off. The README's
 chip figures stay those of run chip-9.
 
