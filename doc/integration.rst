@@ -3,11 +3,11 @@ Ludwigite-OSU integration notes
 
 Ludwigite-OSU is a 3,000 um square die in IHP SG13G2 with 60 pads, 15 on each
 side. The camera enters on the west side, descriptors leave on the east side
-with their own forwarded clock, and the core clock, reset, test controls and
-SPI port are on the north side. The south side carries most of the supply pads
-and the two pins of the process monitor, which stands as a block without
-layout in the south-west corner of the core. Each figure below names the run
-record in ``runs/`` or the file that it comes from. The port functions, the
+with a forwarded clock, and the core clock, reset, test controls and SPI port
+are on the north side. The south side carries most of the supply pads and the
+two pins of the process monitor, a block without layout in the south-west
+corner of the core. Each figure below names the run record in ``runs/`` or
+the file that it comes from. The port functions, the
 SPI frame and the register map are in :doc:`interface`, and the pad order,
 cells and positions in :doc:`pads`.
 
@@ -33,8 +33,8 @@ ring on TopMetal1 and TopMetal2 takes VDD and VSS from the core supply pads on
 all four sides, and a TopMetal1 and TopMetal2 mesh covers the core
 (``flow/top/pdn.tcl``).
 
-The static IR drop allowed per rail is 3%, shared as 1% inside the lane and 2%
-at the top. Each level's sign-off checks its own share
+The static IR drop allowed per rail is 3%, split as 1% inside the lane and 2%
+at the top. The sign-off of each level checks its share
 (``signoff/lw_lane.limits.toml`` and ``signoff/ludwigite.limits.toml``).
 
 =========  =====  ===================================  ==========================================
@@ -46,11 +46,12 @@ chip top   2%     within the limit, figure not         sign-off of run chip-9, c
                   recorded
 =========  =====  ===================================  ==========================================
 
-The lane's figure is static, with ideal supplies at its TopMetal1 supply pins
-and the 3.19 mW that its sign-off finds on the bench workload at the typical
-corner. The chip's sign-off in run chip-9 gives 53.5 mW on the same workload
-(``runs/signoff.csv``). The lanes' timing views carry no power tables, and
-whether that figure includes the lanes' own power was not checked.
+The lane figure is static, with ideal supplies at the TopMetal1 supply pins
+of the lane and the 3.19 mW that the lane sign-off finds on the testbench
+workload at the typical corner. Sign-off of the chip in run chip-9 gives
+53.5 mW on the same workload (``runs/signoff.csv``). The lane timing views
+carry no power tables, and whether that figure includes the power of the
+lanes was not checked.
 
 Clocks
 ------
@@ -75,17 +76,18 @@ other. The periods are those of ``constraints/ludwigite_func.sdc`` and
 ``constraints/ludwigite_shift.sdc``.
 
 ``desc_clk_div`` is made from ``clk_core`` by a divider register and a clock
-gate (``rtl/lw_clock.sv``). It rises with every second rise of ``clk_core`` and
-is high for half a core period. ``desc_clk`` is the same clock on the east pad,
-and the descriptor port is timed against ``desc_clk`` at the pin. While the
+gate (``rtl/lw_clock.sv``). It rises on alternate rising edges of
+``clk_core`` and is high for half a core period. ``desc_clk`` is the same
+clock on the east pad, and the descriptor port is timed against ``desc_clk``
+at the pin. While the
 register block is in reset, that is while ``rst_n`` is low and for two
 ``clk_core`` cycles after it rises, the gate is held open and ``desc_clk`` runs
 at the ``clk_core`` rate, so that the descriptor domain is clocked through its
 reset.
 
 In shift, ``test_mode`` switches the camera and SPI domains to ``clk_core``
-through two clock multiplexers and opens every clock gate, the divider's
-included. Every domain and ``desc_clk`` then run on ``clk_core``.
+through two clock multiplexers and opens all clock gates, including the gate
+of the divider. All domains and ``desc_clk`` then run on ``clk_core``.
 
 Board timing
 ------------
@@ -99,7 +101,7 @@ edge (maximum) and after it (minimum).
 Func mode
 ~~~~~~~~~
 
-From ``constraints/ludwigite_func.sdc``:
+The func budgets are those of ``constraints/ludwigite_func.sdc``.
 
 ================================  ====  ===========  ========  ========  ================================
 Port                              Dir.  Clock        Min (ns)  Max (ns)  Note
@@ -119,15 +121,15 @@ mon_en, mon_out                   in,   none                             not tim
                                   out
 ================================  ====  ===========  ========  ========  ================================
 
-Sign-off of run chip-9 meets every budget at all three corners. The worst
+Sign-off of run chip-9 meets all budgets at the three corners. The worst
 setup slack in func is +0.296 ns at the slow corner, on the ``desc_ready``
 input, and the worst hold slack +0.062 ns at the fast corner.
 
 Shift mode
 ~~~~~~~~~~
 
-From ``constraints/ludwigite_shift.sdc``. Only ``clk_core`` is a clock in
-shift.
+The shift budgets are those of ``constraints/ludwigite_shift.sdc``, in which
+``clk_core`` is the only clock.
 
 ================================  ====  ===========  ========  ========  ================================
 Port                              Dir.  Clock        Min (ns)  Max (ns)  Note
@@ -151,19 +153,21 @@ corner and +0.062 ns of hold slack at the fast corner.
 Drive and load
 ~~~~~~~~~~~~~~
 
-In both modes every input is taken as driven by an ``sg13g2_buf_4`` and every
-output carries 10 pF. Inputs use the kit's ``sg13g2_IOPadIn`` and outputs its
-``sg13g2_IOPadOut16mA``. The 10 pF load is above the output pad cell's Liberty
-capacitance limit but inside its delay tables, and sign-off accepts it on
-those terms (``signoff/ludwigite.toml``). A heavier board load is not timed.
+In both modes each input is taken as driven by an ``sg13g2_buf_4``, and each
+output carries 10 pF. Inputs use the ``sg13g2_IOPadIn`` cell of the PDK, and
+outputs use ``sg13g2_IOPadOut16mA``. The 10 pF load is above the Liberty
+capacitance limit of the output pad cell but inside its delay tables, and
+sign-off accepts it on those terms (``signoff/ludwigite.toml``). A heavier
+board load is not timed.
 
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously. Four two-stage synchronizers
-(``rtl/lw_reset_sync.sv``) release the domains, each on its own clock, on the
-second rising edge after its reset input rises. A domain therefore leaves
-reset only while its clock runs, which for the camera domain is ``cam_clk``.
+(``rtl/lw_reset_sync.sv``) release the domains, each on the clock of its
+domain, at the second rising edge after its reset input rises. A domain
+therefore leaves reset only while its clock runs, which for the camera domain
+is ``cam_clk``.
 
 ==============  ============  ==============================  ==========================================
 Synchronizer    Clock         Reset input                     Releases
@@ -181,11 +185,11 @@ u_desc_reset    desc_clk_div  rst_n, desc_reset               east port
 The SPI frame registers are cleared by ``rst_n`` directly and while
 ``spi_cs_n`` is high (``rtl/lw_spi.sv``), because ``spi_sclk`` runs only
 inside a frame. ``spi_cs_n`` must stay high for at least 100 ns after
-``rst_n`` rises, and the first frame may start after that. The chip bench
+``rst_n`` rises, and the first frame may start after that. The chip testbench
 starts with ``rst_n`` low for 500 ns (``tb/ludwigite_tb.sv``).
 
 After ``rst_n`` the control register reads 0x0031, which enables the chip,
-releases every soft reset and turns on NECK and JOIN split lines. The chip
+releases all soft resets and turns on NECK and JOIN split lines. The chip
 therefore labels lines from the first line start that reaches the core, with
 no register write.
 
@@ -216,8 +220,9 @@ cam_reset   1    camera capture, both pointers of the  Camera bytes are ignored,
                  camera FIFO                           dropped and counted. Other ports are unchanged.
 core_reset  2    lanes, crossbar, banks, engine,       ``status`` falls to 0 and camera bytes are ignored. The
                  curvature unit, descriptor queue,     east port takes no new descriptor and sends one that it
-                 both sides of the camera FIFO         has begun to its end, because it has its own reset
-                                                       (``rtl/lw_fmt.sv``). The SPI port and registers work.
+                 both sides of the camera FIFO         has begun to its end, because the port has a separate
+                                                       reset (``rtl/lw_fmt.sv``). The SPI port and registers
+                                                       work.
 desc_reset  3    east port                             ``desc_valid`` and ``desc_data`` are 0, the descriptor
                                                        being sent is abandoned, and the queue is kept.
                                                        ``desc_clk`` keeps running at 57.5 MHz, because the
@@ -231,19 +236,19 @@ Registers
 
 The registers are reached through the SPI port. The frame format, the register
 map, the reset values and the counters are given in :doc:`interface`
-(SPI port and Registers) and are not repeated here.
+(SPI port and Registers).
 
 Test mode and scan
 ------------------
 
 ``test_mode`` is static. It is 0 in func mode and 1 in shift mode, which has
-these effects.
+these effects:
 
-* ``clk_core`` clocks every domain and is the shift clock, at 40 ns (25 MHz).
+* ``clk_core`` clocks all domains and is the shift clock, at 40 ns (25 MHz).
   Shift and capture are both timed at that period, and no faster capture
   clock is timed.
-* Every clock gate is open, the lanes' and the banks' included.
-* Each reset synchronizer is bypassed, and every domain is reset from
+* All clock gates are open, including those of the lanes and the banks.
+* Each reset synchronizer is bypassed, and each domain is reset from
   ``rst_n`` alone. The soft reset bits are scan flip-flops and would otherwise
   clear the synchronizers in mid-shift.
 * ``desc_data[7:0]`` carry the chain outputs (``rtl/lw_core.sv``).
@@ -256,7 +261,7 @@ constant 1.
 
 There are eight chains. Chain k runs from ``cam_data[k]`` to ``desc_data[k]``
 and starts at the camera capture register of ``cam_data[k]``. In chains 0 to
-2, chain k then passes through lane k's own chain. Chains 3 to 7 hold top
+2, chain k then passes through the chain of lane k. Chains 3 to 7 hold top
 flip-flops only.
 
 =====  ============  =============  ==========  ====================================
@@ -291,7 +296,7 @@ without timing arcs (``views/lw_monitor_*.lib``) and a behavioural model
 Pins
 ~~~~
 
-Pin positions are from the block's lower-left corner.
+Pin positions are measured from the lower-left corner of the block.
 
 =======  ====  ==============================  =========================================  ==================================
 Pin      Dir.  Pad                             Block pin                                  Liberty
@@ -314,55 +319,57 @@ corners. The mesh joins the four supply pins from TopMetal2.
 Keep-out
 ~~~~~~~~
 
-The monitor stands in R0 at the south-west corner of the core, with its
+The monitor is placed in R0 at the south-west corner of the core, with its
 origin at (350.88, 351.54) um on the die, and fills the 350 x 350 um keep-out
 up to (700.88, 701.54) um (``flow/top/floorplan.tcl``). The keep-out is a hard
 placement blockage with routing blockages on Metal1 to Metal5. These stop
 2 um short of its south edge, so that the pad nets can reach the pins there,
-and the block's own obstructions cover that strip except at the pins.
+and the obstructions of the block cover that strip except at the pins.
 
 Only TopMetal1 and TopMetal2 of the grid cross the keep-out. In the routed
 database of run chip-11 (``6_final.def``) the supply shapes inside it are the
-mesh's vertical TopMetal1 straps and horizontal TopMetal2 straps, 6 um wide,
+vertical TopMetal1 and horizontal TopMetal2 straps of the mesh, 6 um wide,
 with the vias between those two layers, and no supply shape or via lies on
 Metal5 or below. No signal wire enters it beyond the ``mon_en`` and
 ``mon_out`` routes on Metal2 at its south edge. The LEF declares no
-obstruction on TopMetal1 or TopMetal2, so the monitor's layout must keep
+obstruction on TopMetal1 or TopMetal2. The monitor layout must therefore keep
 TopMetal1 free outside its four supply pins and TopMetal2 free altogether.
 
 Fill
 ~~~~
 
 The keep-out is kept free of fill below TopMetal1. The GDS merge
-(``flow/top/gds.py``) draws no-fill markers over the monitor's outline on
+(``flow/top/gds.py``) draws no-fill markers over the monitor outline on
 Activ, GatPoly and Metal1 to Metal5, and on TopMetal1 over its four supply
 pins grown by 3 um. The fill (``flow/top/fill.py``) takes these markers as
 blockages of the same layers. Inside the outline there is therefore no fill
 from Activ to Metal5, TopMetal1 fill covers the area away from the supply pins,
 and TopMetal2 fill covers the whole area, both at their usual spacing from the
-grid's straps.
+straps of the grid.
 
 Layout merge
 ~~~~~~~~~~~~
 
-``make top-gds`` builds the chip's GDS in two steps. ``flow/top/gds.py`` reads
-the routed DEF, empties every cell made from a LEF view, reads the cell
-layouts from the kit's standard cell, SRAM and pad GDS files and from the
-lane's ``6_final.gds``, and adds the kit's bond pads and seal ring, which
-gives ``6_merged.gds``. ``flow/top/fill.py`` then adds the fill and writes
-``7_final.gds``.
+``make top-gds`` builds the chip GDS in two steps.
+
+#. ``flow/top/gds.py`` reads the routed DEF and empties each cell made from a
+   LEF view. It reads the cell layouts from the standard cell, SRAM and pad
+   GDS files of the PDK and from ``6_final.gds`` of the lane, adds the bond
+   pads and seal ring of the PDK, and writes ``6_merged.gds``.
+#. ``flow/top/fill.py`` adds the fill and writes ``7_final.gds``.
 
 Without a monitor layout the cell ``lw_monitor`` is written as an empty cell.
-The analog team's GDS is brought in by ``make top-gds MONITOR_GDS=FILE``. The
-file must hold a cell named exactly ``lw_monitor`` with its origin at the LEF's
-origin, its shapes inside the 350 x 350 um outline and its pins where the LEF
-has them. ``flow/top/gds.py`` reads it in its cell layout step, as it reads the
-lane's stream, ahead of the fill, because the fill keeps its space only from
-the shapes that it finds. The merge stops with an error when the cell reaches
-outside the outline or is still empty (``make top-gds-monitor`` shows both
-outcomes on stand-in layouts). A monitor merged into ``7_final.gds`` afterwards
-would meet the TopMetal1 and TopMetal2 fill over its outline. ``signoff/ludwigite.toml``
-names the monitor's LEF, Liberty and model but no GDS.
+The monitor layout is brought in by ``make top-gds MONITOR_GDS=FILE``. The
+file must hold a cell named ``lw_monitor`` with its origin at the origin of
+the LEF, its shapes inside the 350 x 350 um outline and its pins where the LEF
+has them. ``flow/top/gds.py`` reads it in the cell layout step, as it reads
+the lane stream, ahead of the fill, because the fill keeps its spacing only
+from the shapes that it finds. The merge stops with an error when the cell
+reaches outside the outline or is still empty, and ``make top-gds-monitor``
+checks both outcomes on stand-in layouts. A monitor merged into
+``7_final.gds`` afterwards would meet the TopMetal1 and TopMetal2 fill over
+its outline. ``signoff/ludwigite.toml`` names the LEF, Liberty and model of
+the monitor but no GDS.
 
 Known misses
 ------------
@@ -370,34 +377,35 @@ Known misses
 The chip is not signed off. The sign-off figures above are those of run
 chip-9. Run chip-11 built the chip with the flow of commits 7c1e983 to d868d91
 up to its route and its first two change rounds, and its later rounds, GDS
-and sign-off were not run.
-Each open item stands with its figure in ``signoff/pending`` and in the
-README.
+and sign-off were not run. Each open item stands with its figure in
+``signoff/pending`` and in the README.
 
-* Lane mutants (``lw_lane:mutants:all``). The lane's bench catches 25 of 30
-  mutants against a bar of 26, and the survivors change no lane port.
-* Chip levels (``ludwigite:levels``). While the lane's own sign-off is OPEN on
-  its mutants, the chip's ``levels`` check stays open.
+* Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
+  mutants against a bar of 26, and the survivors changed no lane port in the
+  runs and traces made of them.
+* Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
+  mutants, the ``levels`` check of the chip stays open.
 * Clock skew (``clock_skew``). On the first change round of run chip-11 the
-  lanes' port registers are within 0.300 ns of their group's mean, but the
+  port registers of the lanes are within 0.300 ns of the group mean, but the
   check fails on clock slew at one bank 1 register (214 ps) and two
   ``desc_clk_div`` pins (158 ps) against 150 ps at the typical corner, and in
-  shift on four descriptor port registers up to +0.941 ns from their pad
-  group's mean (limit 0.800 ns).
+  shift on four descriptor port registers up to +0.941 ns from the mean of
+  their pad group (limit 0.800 ns).
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
-  markers where the kit's bond pad meets the kit's pad cells, which stand as a
-  ``tool:`` row.
-* Change round routes. The change rounds' detailed routes leave 4 to 5 Metal3
-  shorts on a VDD via stack at the south-west corner of lane 1 (run chip-11).
+  markers where the PDK bond pad meets the PDK pad cells. The markers stand as
+  a ``tool:`` row.
+* Change round routes. The detailed routes of the change rounds leave 4 to 5
+  Metal3 shorts on a VDD via stack at the south-west corner of lane 1 (run
+  chip-11).
 * Size. The synthesis of commit df0238c gives the chip 57,778 cells against
-  the planned 31,000 (:doc:`plan`).
+  the first estimate of 31,000 (:doc:`plan`).
 * Line time. A run that continues an object takes the lane about 12 cycles
-  against the 6 of the plan, and the bench workload takes 277 cycles a line
+  against the estimated 6, and the testbench workload takes 277 cycles a line
   against its limit of 1,120.
 * Descriptor bursts (DR-18). After a dropped line, more than 9 open objects
   overflow the 8-entry descriptor queue even with ``desc_ready`` high. The
   loss is counted in DESC_DROP.
 * Seam point (DR-19). A run that spans a whole strip misses one top point
   across two seams.
-* Process monitor. The monitor has no layout, and the chip's GDS carries an
+* Process monitor. The monitor has no layout, and the chip GDS carries an
   empty cell in its place.

@@ -1,8 +1,11 @@
 Ludwigite-OSU interface
 =======================
 
-This is what is seen at the chip's ports, at the lane partition's ports and in
-the registers. Function and internal formats are in :doc:`plan`.
+Ludwigite-OSU takes mask bytes from the camera on its west side and sends
+byte-serial descriptors to the ejector controller on its east side. The core
+clock, reset, test controls and SPI register port are on the north side, and
+the process monitor pins on the south side. Function and internal formats are
+in :doc:`plan`.
 
 Chip ports
 ----------
@@ -13,12 +16,13 @@ Port               Side  Dir.   Clock        Function
 cam_clk            W     in     (clock)      camera clock, 100 MHz
 cam_valid          W     in     cam_clk      ``cam_data`` holds a mask byte
 cam_line_start     W     in     cam_clk      first byte of a line
-cam_data[7:0]      W     in     cam_clk      eight pixels, first pixel in bit 0;
-                                             scan inputs in shift mode
+cam_data[7:0]      W     in     cam_clk      eight pixels with the first in bit 0,
+                                             and scan inputs in shift mode
 desc_clk           E     out    (clock)      forwarded descriptor clock, 57.5 MHz
 desc_valid         E     out    desc_clk     ``desc_data`` holds a descriptor byte
 desc_ready         E     in     desc_clk     the ejector controller takes a byte
-desc_data[7:0]     E     out    desc_clk     descriptor byte; scan outputs in shift mode
+desc_data[7:0]     E     out    desc_clk     descriptor byte, and scan outputs in
+                                             shift mode
 clk_core           N     in     (clock)      core clock, 115 MHz
 rst_n              N     in     async        chip reset, active low
 scan_en            N     in     clk_core     scan shift enable (shift mode)
@@ -33,8 +37,8 @@ mon_en             S     in     none         process monitor enable
 mon_out            S     out    none         process monitor output
 =================  ====  =====  ===========  =========================================
 
-``status`` and ``irq`` are synchronized on the board. ``mon_en`` and ``mon_out``
-go straight between their pads and the process monitor.
+``status`` and ``irq`` are synchronized on the board. ``mon_en`` and
+``mon_out`` go straight between their pads and the process monitor.
 
 Camera port
 ~~~~~~~~~~~
@@ -44,56 +48,58 @@ line is 384 bytes, and its first byte comes with ``cam_line_start``. Byte ``b``
 of a line carries columns ``8b`` to ``8b + 7``, with column ``8b`` in bit 0.
 Valid bytes after the 384th and before the next line start are ignored. A line
 start before the 384th byte ends the line, which is then dropped and counted in
-``DROP_LINES``. ``cam_valid`` may be low for any number of cycles inside a line.
+``DROP_LINES``. ``cam_valid`` may be low for any number of cycles inside a
+line.
 
-The camera port is never stopped. A line is dropped whole when, at its start,
-some lane has no free slot in its mask ring, when it has more than 432 runs in
-any strip, or while the camera or core domain is in reset.
+The chip does not stop the camera port. A line is dropped whole when, at its
+start, some lane has no free slot in its mask ring, when it has more than 432
+runs in any strip, or while the camera or core domain is in reset.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
 
 ``desc_data`` and ``desc_valid`` change after the rising edge of ``desc_clk``.
-``desc_clk`` is high for half a core clock period in every two, a duty cycle of 25%,
-because it is made by a clock gate. While ``rst_n`` is low the gate is held
-open and ``desc_clk`` runs at the ``clk_core`` rate, so that the descriptor
-domain is clocked while its reset is asserted.
-A byte is transferred at a rising edge of ``desc_clk`` at which ``desc_valid``
-and ``desc_ready`` are both 1. A descriptor is 10 bytes, sent in consecutive
-transfers, and ``desc_ready`` may fall at any byte, which holds the current byte
-until ``desc_ready`` rises again. ``desc_data`` is 0 while ``desc_valid`` is 0.
+``desc_clk`` is high for half a core clock period in every two, a duty cycle of
+25%, because it is made by a clock gate. While ``rst_n`` is low the gate is
+held open and ``desc_clk`` runs at the ``clk_core`` rate, so that the
+descriptor domain is clocked while its reset is asserted. A byte is transferred
+at a rising edge of ``desc_clk`` at which ``desc_valid`` and ``desc_ready`` are
+both 1. A descriptor is 10 bytes, sent in consecutive transfers, and
+``desc_ready`` may fall at any byte, which holds the current byte until
+``desc_ready`` rises again. ``desc_data`` is 0 while ``desc_valid`` is 0.
 
-Descriptors wait for the port in a queue of 8 entries. Labeling never waits for
-the port, but retirement is paced by the queue's room. When an OBJECT descriptor
-is due while 6 or more entries are taken, the engine holds retirement until the
-port frees an entry. It waits at most 32 core cycles for one object and 511 in
-one settle, and an object that has waited 32 cycles ends the waiting for the
-rest of the settle. At the full port rate an entry is freed within 22 cycles,
-so only a held or slow ``desc_ready`` ends the waiting early, and a hold of any
-length (100 us, for example) costs each settle 32 cycles at most. The last two
-entries are kept for split lines. A descriptor that finds the queue full is
-dropped, counted in ``DESC_DROP`` and sets ``STATUS.desc_drop``.
+Descriptors wait for the port in a queue of 8 entries. Labeling does not wait
+for the port, but retirement is paced by the free room in the queue. When an
+OBJECT descriptor is due while 6 or more entries are taken, the engine holds
+retirement until the port frees an entry. It waits at most 32 core cycles for
+one object and 511 in one settle, and an object that has waited 32 cycles ends
+the waiting for the rest of the settle. At the full port rate an entry is freed
+within 22 cycles. Only a held or slow ``desc_ready`` therefore ends the waiting
+early, and a hold of any length (100 us, for example) costs each settle 32
+cycles at most. The last two entries are kept for split lines. A descriptor
+that finds the queue full is dropped, counted in ``DESC_DROP`` and sets
+``STATUS.desc_drop``.
 
 While ``desc_ready`` is high the port takes a descriptor every 20 core cycles,
 and the engine needs at least 10 cycles for a retire candidate. The queue
 therefore gains one entry for every two objects, and the 13th object is the
-first to wait. Each later object waits 10 cycles, so the settle's 511 cycles
-pass 51 of them, and the object at which they run out takes one of the two kept
-entries. Up to 64 objects may thus end on one row, or stay open across a
+first to wait. Each later object waits 10 cycles, and the 511 cycles of the
+settle pass 51 of them. The object at which they run out takes one of the two
+kept entries. Up to 64 objects may thus end on one row, or stay open across a
 dropped line, without loss. Split lines queued in the same row count among
-them. Beyond that, the rest of the settle's objects are offered without waiting,
-and those that find the queue full are dropped. Such a settle runs up to 511
-cycles longer, which the mask ring absorbs when it happens now and then but not
-on every line.
+them. Beyond that, the remaining objects of the settle are offered without
+waiting, and those that find the queue full are dropped. Such a settle runs up
+to 511 cycles longer, which the mask ring absorbs when it happens now and then
+but not on each line.
 
 SPI port
 ~~~~~~~~
 
-The SPI port is a slave in mode 0: ``spi_mosi`` is sampled at the rising edge of
-``spi_sclk``. ``spi_miso`` changes after the rising edge at which the master
-samples the bit before, so it is valid for a whole period before the edge that
-samples it. A frame is 32 bits
-while ``spi_cs_n`` is low, most significant bit first.
+The SPI port is a mode 0 slave, and ``spi_mosi`` is sampled at the rising edge
+of ``spi_sclk``. ``spi_miso`` changes after the rising edge at which the master
+samples the previous bit, and it is therefore valid for a whole period before
+the edge that samples it. A frame is 32 bits while ``spi_cs_n`` is low, most
+significant bit first.
 
 =======  =========================================================
 Bits     Meaning
@@ -106,9 +112,9 @@ Bits     Meaning
 
 A write takes effect when its 32nd bit is sampled. Its address and data are
 held in a register clocked by ``spi_sclk`` that ``spi_cs_n`` does not clear,
-until the core has taken them, so ``spi_cs_n`` may rise right after the last
-edge. For a read, the register is sampled once after the 8th bit, and the 16
-data bits are shifted out during bits 15 to 0. ``spi_miso`` is 0 outside the
+until the core has taken them. ``spi_cs_n`` may therefore rise right after the
+last edge. For a read, the register is sampled once after the 8th bit, and the
+16 data bits are shifted out during bits 15 to 0. ``spi_miso`` is 0 outside the
 data bits. A frame of fewer than 32 bits does nothing, and bits after the 32nd
 are ignored. ``spi_cs_n`` must be high for at least 100 ns after ``rst_n``
 rises, and for at least one ``spi_sclk`` period between frames.
@@ -130,10 +136,11 @@ spi_miso                           output 0 ns min, 45 ns  10 pF         spi_scl
 status, irq                        20 ns max delay         10 pF         none
 =================================  ======================  ============  ==============
 
-Board drivers are no stronger than ``sg13g2_buf_4`` and every output carries
+Board drivers are no stronger than ``sg13g2_buf_4``, and each output carries
 10 pF. In shift mode the scan inputs and ``scan_en`` settle 10 ns after the
-shift clock edge and the scan outputs are sampled 10 ns before the next one.
-``spi_cs_n`` is held low, and ``desc_ready`` and ``rst_n`` high, while the chains shift and capture.
+shift clock edge, and the scan outputs are sampled 10 ns before the next one.
+``spi_cs_n`` is held low, and ``desc_ready`` and ``rst_n`` high, while the
+chains shift and capture.
 
 Registers
 ---------
@@ -167,10 +174,11 @@ Address  Name         Access  Reset    Function
 0x0F     SPLITS       R/C     0        NECK and JOIN descriptors offered to the queue
 =======  ===========  ======  =======  =================================================
 
-``enable`` 0 drops every line at the camera port without counting it, and such
-lines still advance the line number. The reset bits hold their domain in reset
-while they are 1. OBJECTS and SPLITS include descriptors that were then dropped
-at a full queue, so the delivered count is OBJECTS plus SPLITS less DESC_DROP.
+With ``enable`` at 0 the camera port drops all lines without counting them,
+and such lines still advance the line number. The reset bits hold their domain
+in reset while they are 1. OBJECTS and SPLITS include descriptors that were
+later dropped at a full queue. The delivered count is therefore OBJECTS plus
+SPLITS less DESC_DROP.
 
 Resets
 ------
@@ -178,7 +186,7 @@ Resets
 =============  ===================================================================
 Reset          Outcome
 =============  ===================================================================
-rst_n          Every domain and the register block are reset. The SPI shift
+rst_n          All domains and the register block are reset. The SPI shift
                register is cleared at once, and ``spi_cs_n`` must stay high for
                100 ns after ``rst_n`` rises.
 cam_reset      Capture and both pointers of the camera FIFO are held in reset.
@@ -187,8 +195,8 @@ cam_reset      Capture and both pointers of the camera FIFO are held in reset.
                carries a line start. A line whose first byte comes 4 ``cam_clk``
                cycles or more after the release reaches the FIFO.
 core_reset     Lanes, crossbar, banks, engine, curvature unit, the descriptor
-               queue and the FIFO's read side are held in reset, and the camera
-               FIFO's write side with them. Open objects are lost without
+               queue and the read side of the FIFO are held in reset, and the
+               write side of the camera FIFO with them. Open objects are lost without
                descriptors, queued lines are discarded, and line numbers start
                again at 0. The registers, counters and the SPI port keep working.
                After release the first complete line is labeled against an empty
@@ -199,24 +207,25 @@ desc_reset     The east port is held in reset with ``desc_valid`` low, and the
                port starts with the first byte of the next queued descriptor.
 =============  ===================================================================
 
-A reset bit written to 0 releases its domain within 4 cycles of the domain's
-clock after the write's last SPI bit has been taken by the core. An access in
-the first cycle after release is accepted.
+A reset bit written to 0 releases its domain within 4 cycles of the domain
+clock after the core has taken the last SPI bit of the write. An access in the
+first cycle after release is accepted.
 
-Meeting requests
-----------------
+Simultaneous requests
+---------------------
 
 =====================================================  =========================================
 Case                                                   Outcome
 =====================================================  =========================================
 Two lanes accumulate into one root in one cycle        The bank arbiter serves them in
-                                                       round-robin order. Accumulates commute,
-                                                       so the record is the same in any order.
+                                                       round-robin order. Because accumulates
+                                                       commute, the record is the same in any
+                                                       order.
 A find and an accumulate to one label                  Served in arbitration order. A read in
                                                        the cycle after an accumulate's read
-                                                       gets the forwarded sum. A find never
-                                                       depends on counts, so its root is the
-                                                       same either way.
+                                                       gets the forwarded sum. A find does
+                                                       not depend on counts, and its root is
+                                                       the same either way.
 A union flush while a find is outstanding              The lane takes the response, then
                                                        holds. The root is discarded after the
                                                        flush and found again.
@@ -228,8 +237,9 @@ desc_ready falls in mid-descriptor                     The byte is held. The des
 A soft reset during a transfer                         See `Resets`_. A camera line or an east
                                                        descriptor in transfer is dropped or
                                                        abandoned, and an SPI frame completes.
-An access in the first cycle after a reset ends        Accepted: a camera byte with line start,
-                                                       an SPI frame, or a ready east transfer.
+An access in the first cycle after a reset ends        A camera byte with line start, an SPI
+                                                       frame or a ready east transfer is
+                                                       accepted.
 Two lanes' seam reports name the same pair of roots    The union is performed once. The second
                                                        finds equal roots and does nothing.
 =====================================================  =========================================
@@ -249,7 +259,8 @@ scan_en         in    1      scan shift enable
 scan_mode       in    1      test mode, clock gate test enable
 scan_in         in    1      chain input
 scan_out        out   1      chain output
-cfg_index       in    2      lane number; strip base column is 1,024 times it
+cfg_index       in    2      lane number, which sets the strip base column to
+                             1,024 times it
 mask_valid      in    1      a strip word is offered
 mask_word       in    5      word index 0 to 31
 mask_data       in    32     word, bit j is strip column 32 ``mask_word`` + j
@@ -265,7 +276,7 @@ row_hold        in    1      union flush requested
 row_cand        in    1      stream the retire candidates
 row_done        out   1      phase work finished
 row_held        out   1      held for a flush
-row_cand_done   out   1      every candidate sent
+row_cand_done   out   1      all candidates sent
 row_overflow    out   1      a run took label 0 for an empty queue
 req_valid       out   1      bank request offered
 req_ready       in    1      request granted
@@ -300,9 +311,9 @@ CAND              8     10:0 label
 Columns in events are chip columns. A phase begins with ``row_start`` and ends
 when ``row_done`` is high. The engine may then raise ``row_cand``, after which
 the lane sends its CAND events and raises ``row_cand_done``. TOP and BOTTOM
-events are never stalled. During a phase, ``row_hold`` asks the lane to stop,
+events are not stalled. During a phase, ``row_hold`` asks the lane to stop,
 and ``row_held`` answers it. The lane raises ``row_held`` only when it offers
-no request and has no read outstanding, and ``req_valid`` stays 0 in every
+no request and has no read outstanding, and ``req_valid`` stays 0 in each
 cycle in which ``row_held`` is 1. While ``req_valid`` is 0, ``req_op``,
 ``req_label`` and ``req_payload`` are 0.
 
