@@ -423,7 +423,7 @@ if {$start ne "repair"} {
     # clock pins, three buffers below the pad, and every bank's registers came
     # 0.2 to 0.3 ns after the ungated registers across the lanes' ports,
     # behind the gate, its buf_16 and the gated tree (run chip-11). A new
-    # buf_8 feeds each gate's buffer from one or two levels further up,
+    # buf_8 feeds each gate's buffer from up to three levels further up,
     # placed where the skipped tree buffer stands, and the level that brings
     # the bank's registers nearest the ungated ones is kept. The new buffer
     # drives the long wire, so the trunk nets above take one pin each.
@@ -462,7 +462,7 @@ if {$start ne "repair"} {
         set best_late [expr {[lindex [clock_arrivals $pins] 0] - $reference}]
         set best_level 0
         set net $tap
-        for {set level 1} {$level <= 2} {incr level} {
+        for {set level 1} {$level <= 4} {incr level} {
             set skipped [[$net getFirstOutput] getInst]
             if {![string match sg13g2_buf_* [[$skipped getMaster] getName]]} {
                 break
@@ -499,6 +499,35 @@ if {$start ne "repair"} {
         puts [format "clock gate taps: %s from level %d, registers %+.3f ns from the ungated" \
             [$gate getName] $best_level [expr {[lindex [clock_arrivals $pins] 0] - $reference}]]
     }
+
+    # test clock legs
+    # In shift the camera and SPI registers take clk_core through their test
+    # muxes about 1.2 ns ahead of the descriptor registers behind the divider
+    # gate, and the pad registers of the three domains were 0.94 ns apart from
+    # their mean at the slow corner against a limit of 0.8 ns (run chip-12).
+    # Buffers ahead of each mux's clk_core input delay its domain in shift only
+    # until its registers come within 0.5 ns of the descriptor registers.
+    set descriptor_arrival [lindex [clock_arrivals [all_registers -clock desc_clk_div -clock_pins]] 0]
+    set legs 0
+    foreach {mux clock} {u_core/u_clock/u_cam_mux cam_clk u_core/u_clock/u_spi_mux spi_sclk} {
+        set subtree [expr {[lindex [clock_arrivals [all_registers -clock $clock -clock_pins]] 0]
+            - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+        lassign [[[$block findInst $mux] findITerm A1] getAvgXY] found x y
+        for {set stage 0} {$stage < 12} {incr stage} {
+            set shift_arrival [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $subtree}]
+            if {$shift_arrival >= $descriptor_arrival - 0.5} {
+                break
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $mux/A1] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clktest_$legs -net_name clktest_net_$legs
+            estimate_parasitics -placement
+            incr legs
+        }
+        puts [format "test clock legs: %s %.3f ns in shift after %d buffers, descriptor registers %.3f ns" \
+            $clock $shift_arrival $stage $descriptor_arrival]
+    }
+
     detailed_placement
     write_db $out/5_1_tree.odb
     if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
