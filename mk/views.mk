@@ -15,6 +15,9 @@ views_lane_libs = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/lw_lane_$(c
 views_lw_lane_inputs := /opt/signoff/sdc.tcl
 views_ludwigite_inputs = $(wildcard views/lw_monitor_*.lib)
 
+# descriptor port arcs
+views_ludwigite_arcs := desc_clk 'desc_data[*]' desc_valid desc_ready
+
 VIEWS_FILES = $(VIEWS_DIR)/gds/ludwigite.gds \
 	$(foreach level,lw_lane ludwigite,$(VIEWS_DIR)/lef/$(level).lef \
 		$(VIEWS_DIR)/verilog/$(level).v $(VIEWS_DIR)/verilog/$(level)_physical.v \
@@ -65,7 +68,9 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(1),$(2),$(corner)
 endef
 
 # one corner of a level
-# Each Liberty view is written in a session of its own with one corner.
+# Each Liberty view is written in a session of its own with one corner. The
+# chip's view is removed again when it lacks the descriptor port's arcs, so
+# that the next run writes it anew.
 define views_corner
 $(VIEWS_DIR)/stamps/$(1)_spef_$(3): $(VIEWS_DIR)/work/$(1)_nominal.spef FORCE
 	$$(call stamp,flow/spef.tcl flow/views/spef.tcl $(VIEWS_DIR)/work/$(1)_nominal.spef)
@@ -85,6 +90,8 @@ $(VIEWS_DIR)/lib/$(1)_$(3).lib: $(VIEWS_DIR)/stamps/$(1)_lib_$(3)
 	@mkdir -p $$(@D) $(VIEWS_DIR)/work
 	$$(call stage,$(VIEWS_DIR)/logs/$(1)_lib_$(3),env LEVEL=$(1) CORNER=$(3) DB=$(2) VIEWS=$(VIEWS_DIR) \
 		$(VIEWS_OPENROAD) flow/views/liberty.tcl)
+	$(if $(views_$(1)_arcs),@$$(PYTHON) scripts/check_views.py --cell $(1) --related clk_core $$@ \
+		--arcs $(views_$(1)_arcs) || { rm -f $$@; exit 1; })
 endef
 
 # one mode of a level
@@ -103,7 +110,7 @@ endef
 $(eval $(call views_level,lw_lane,$(VIEWS_LANE_DB),$(VIEWS_LANE_LEF)))
 $(eval $(call views_level,ludwigite,$(VIEWS_TOP_DB),))
 
-# monitor views
+# view checks
 views-check: views-check-bad
 	$(PYTHON) scripts/check_views.py --lef views/lw_monitor.lef --model views/lw_monitor_model.sv \
 		--stub rtl/lw_monitor.sv $(wildcard views/lw_monitor_*.lib)
@@ -118,6 +125,16 @@ views-check-bad:
 		echo "check_views caught the bad model"; \
 	else \
 		echo "check_views missed the bad model (exit $$status)"; exit 1; \
+	fi
+	@$(PYTHON) scripts/check_views.py --cell ludwigite --related clk_core tests/cases/views_chip_bad.lib \
+		--arcs $(views_ludwigite_arcs) > $(VIEWS_DIR)/logs/chip_arcs_bad.log 2>&1; \
+	status=$$?; cat $(VIEWS_DIR)/logs/chip_arcs_bad.log; \
+	if [ $$status -eq 1 ] && grep -qF "desc_clk has no arc from clk_core in tests/cases/views_chip_bad.lib" $(VIEWS_DIR)/logs/chip_arcs_bad.log \
+		&& grep -qF "desc_data[0] has no arc from clk_core" $(VIEWS_DIR)/logs/chip_arcs_bad.log \
+		&& grep -qF "desc_ready has no arc from clk_core" $(VIEWS_DIR)/logs/chip_arcs_bad.log; then \
+		echo "check_views caught the chip Liberty without descriptor arcs"; \
+	else \
+		echo "check_views missed the chip Liberty without descriptor arcs (exit $$status)"; exit 1; \
 	fi
 
 # wrong lane abstract

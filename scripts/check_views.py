@@ -28,15 +28,16 @@ def read_liberty(path):
     text = strip_comments(open(path).read())
     library = re.search(r"\blibrary\s*\(\s*\"?([\w.]+)\"?\s*\)", text)
     cells = re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text)
-    signals = {}
+    signals, related = {}, {}
     matches = list(re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text))
     for match, after in zip(matches, matches[1:] + [None]):
         body = text[match.end():after.start() if after else len(text)]
         direction = re.search(r"direction\s*:\s*\"?(\w+)", body)
         signals[match.group(1)] = direction.group(1).lower() if direction else "missing"
+        related[match.group(1)] = set(re.findall(r"\brelated_pin\s*:\s*\"?([\w\[\]]+)\"?", body))
     supplies = set(re.findall(r"\bpg_pin\s*\(\s*\"?(\w+)\"?\s*\)", text))
     return {"library": library.group(1) if library else None, "cells": cells, "signals": signals,
-            "supplies": supplies}
+            "supplies": supplies, "related": related}
 
 
 def read_verilog(path):
@@ -57,17 +58,25 @@ def read_verilog(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--model", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--model")
     parser.add_argument("--stub")
     parser.add_argument("--cell", default="lw_monitor")
+    parser.add_argument("--related")
     parser.add_argument("liberty", nargs="+")
+    parser.add_argument("--arcs", nargs="+", default=[])
     args = parser.parse_args()
+    if args.arcs and not args.related:
+        parser.error("--arcs needs --related")
+    if not args.arcs and not (args.lef and args.model):
+        parser.error("--lef and --model are needed unless --arcs is given")
 
     views = {}
     failures = []
-    for path, reader in ([(args.lef, read_lef)] + [(path, read_liberty) for path in args.liberty]
-                         + [(args.model, read_verilog)] + ([(args.stub, read_verilog)] if args.stub else [])):
+    for path, reader in (([(args.lef, read_lef)] if args.lef else [])
+                         + [(path, read_liberty) for path in args.liberty]
+                         + ([(args.model, read_verilog)] if args.model else [])
+                         + ([(args.stub, read_verilog)] if args.stub else [])):
         if not os.path.isfile(path):
             failures.append(f"{path} is missing")
             continue
@@ -82,7 +91,7 @@ def main():
             failures.append(f"{path} holds library {view['library']}, expected {stem}")
 
     # signal pins
-    reference = args.lef
+    reference = args.lef or args.liberty[0]
     names = sorted({name for view in views.values() for name in view["signals"]})
     for name in names:
         for path, view in views.items():
@@ -99,18 +108,39 @@ def main():
     libraries = [path for path in args.liberty if path in views]
     if reference in views:
         for path in libraries:
+            if path == reference:
+                continue
             if views[path]["supplies"] != views[reference]["supplies"]:
                 failures.append(f"{path} has supply pins {sorted(views[path]['supplies'])}, "
                                 f"{reference} has {sorted(views[reference]['supplies'])}")
+
+    # timing arcs
+    timed = set()
+    for path in libraries:
+        related = views[path]["related"]
+        for pattern in args.arcs:
+            expression = re.escape(pattern).replace(r"\*", r"[^\]]*")
+            pins = [name for name in related if re.fullmatch(expression, name)]
+            if not pins:
+                failures.append(f"{pattern} is missing from {path}")
+            for name in pins:
+                if args.related not in related[name]:
+                    found = f" (arcs from {', '.join(sorted(related[name]))})" if related[name] else ""
+                    failures.append(f"{name} has no arc from {args.related} in {path}{found}")
+                timed.add(name)
 
     for failure in failures:
         print(f"check_views: {failure}")
     if failures:
         print(f"check_views: {len(failures)} failures")
         sys.exit(1)
-    pins = ", ".join(f"{name} ({views[reference]['signals'][name]})" for name in names)
-    supplies = ", ".join(sorted(views[reference]["supplies"]))
-    print(f"check_views: {args.cell} agrees in {len(views)} files: pins {pins}, supplies {supplies}")
+    if len(views) > 1:
+        pins = ", ".join(f"{name} ({views[reference]['signals'][name]})" for name in names)
+        supplies = ", ".join(sorted(views[reference]["supplies"])) or "none"
+        print(f"check_views: {args.cell} agrees in {len(views)} files: pins {pins}, supplies {supplies}")
+    if args.arcs:
+        print(f"check_views: {len(timed)} pins have arcs from {args.related} in {len(libraries)} files: "
+              + ", ".join(sorted(timed)))
 
 
 main()
