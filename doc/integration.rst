@@ -125,6 +125,15 @@ Sign-off of run chip-9 meets all budgets at the three corners. The worst
 setup slack in func is +0.296 ns at the slow corner, on the ``desc_ready``
 input, and the worst hold slack +0.062 ns at the fast corner.
 
+The chip's Liberty views (``make views``) time the descriptor port from
+``clk_core``, because the timing model relates arcs only to clocks defined on
+ports. ``desc_clk`` and the descriptor outputs have clock-to-output arcs from
+the rising edge of ``clk_core``, and ``desc_ready`` has setup and hold arcs
+against it. The views do not show that only every second edge launches, so a
+board timer that reads them must define ``desc_clk`` as a clock generated from
+``clk_core`` with edges 1, 2 and 5, as ``constraints/ludwigite_func.sdc``
+defines ``desc_clk_div``.
+
 Shift mode
 ~~~~~~~~~~
 

@@ -1,8 +1,10 @@
-"""Print each lane-to-bank path's length and slack from a chip database."""
+"""Print each lane-to-bank path's length and slack from a routed chip database."""
 
+import argparse
 import os
 import re
 import sys
+import tempfile
 
 import odb
 from openroad import Design, Tech
@@ -10,24 +12,35 @@ from openroad import Design, Tech
 OUT = "build/ludwigite"
 LANE_VIEWS = os.environ.get("LANE_VIEWS", "build/lw_lane")
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+CORNER = "slow_1p08V_125C"
 LIBERTY = [
-    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib",
+    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_{CORNER}.lib",
     f"{KIT}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
-    f"{LANE_VIEWS}/lw_lane_slow_1p08V_125C.lib",
-    "views/lw_monitor_slow_1p08V_125C.lib",
+    f"{LANE_VIEWS}/lw_lane_{CORNER}.lib",
+    f"views/lw_monitor_{CORNER}.lib",
 ]
+SDC = "constraints/ludwigite_func.sdc"
 RCX = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "librelane", "openrcx",
                    "IHP_rcx_patterns.rules")
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 
+def fail(*messages):
+    # openroad -python can crash in its teardown after a failed extraction and
+    # lose the buffered output, so a failure flushes it and leaves at once.
+    for message in messages:
+        print(f"lane_bank_paths: {message}")
+    sys.stdout.flush()
+    os._exit(1)
+
+
 def default_db():
-    for stage in ("7_final", "6_route", "6_grt", "5_cts", "4_place"):
+    for stage in ("7_final", "6_final", "6_route"):
         path = f"{OUT}/{stage}.odb"
         if os.path.exists(path):
             return path
-    sys.exit("lane_bank_paths: no chip database under " + OUT)
+    fail(f"error: no routed chip database under {OUT}")
 
 
 def pin_points(iterm):
@@ -57,29 +70,62 @@ def wire_length(net):
     return wire.getLength() if wire else 0
 
 
+def tcl(design, command):
+    # evalTclString returns a failed command's message as its result, so each
+    # command runs under catch and a failure stops the report.
+    design.evalTclString(f"set status [catch {{{command}}} result]")
+    result = design.evalTclString("set result")
+    if design.evalTclString("set status") != "0":
+        fail(f"error: {command}: {result}")
+    return result
+
+
+def unannotated_drivers(design):
+    report = tcl(design, "sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}; "
+                         "set report")
+    return {line.strip() for line in report.splitlines() if line.startswith(" ")}
+
+
+def worst_path(design, options):
+    tcl(design, f"set paths [find_timing_paths {options}]")
+    if tcl(design, "llength $paths") == "0":
+        return None
+    tcl(design, "set path [lindex $paths 0]")
+    return {
+        "slack": float(tcl(design, "get_property $path slack")),
+        "check": tcl(design, "$path check_role"),
+        "start": tcl(design, "get_full_name [get_property $path startpoint]"),
+        "end": tcl(design, "get_full_name [get_property $path endpoint]"),
+    }
+
+
+def path_pins(design):
+    return tcl(design, "join [lmap point [get_property $path points] "
+                       "{get_full_name [get_property $point pin]}] \\n").splitlines()
+
+
+def path_nets(design, block):
+    names = tcl(design, "join [lmap point [get_property $path points] "
+                        "{[sta::sta_to_db_net [get_nets -of_objects [get_property $point pin]]] getName}] \\n")
+    return [block.findNet(name) for name in dict.fromkeys(names.splitlines())]
+
+
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else default_db()
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("database", nargs="?",
+                        help="routed chip database (default: latest routed stage in build/ludwigite)")
+    parser.add_argument("--output", help="also write the report to this file, only when every check passes")
+    args = parser.parse_args()
+    path = args.database or default_db()
+
     tech = Tech()
     for lib in LIBERTY:
         tech.readLiberty(lib)
     design = Design(tech)
     design.readDb(path)
     block = design.getBlock()
-    routed = any(net.getWire() for net in block.getNets() if net.getSigType() == "SIGNAL")
-
-    design.evalTclString("set ::clock_tree_built 1")
-    design.evalTclString("read_sdc constraints/ludwigite_func.sdc")
-    if routed:
-        # cut resistances in ohms, as sign-off extracts
-        for layer, ohms in (("Cont", 22.0), ("Via1", 20.0), ("Via2", 20.0), ("Via3", 20.0), ("Via4", 20.0),
-                            ("TopVia1", 4.0), ("TopVia2", 2.2)):
-            design.getTech().getDB().getTech().findLayer(layer).setResistance(ohms)
-        design.evalTclString("define_process_corner -ext_model_index 0 nominal")
-        design.evalTclString(f"extract_parasitics -ext_model_file {RCX}")
-    else:
-        design.evalTclString("set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4")
-        design.evalTclString("set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4")
-        design.evalTclString("estimate_parasitics -placement")
+    if not any(net.getWire() for net in block.getNets() if net.getSigType() == "SIGNAL"):
+        fail(f"error: no routed signal nets in {path}, and the routed lengths need the detailed route")
 
     banks = {}
     lanes = []
@@ -92,22 +138,66 @@ def main():
             lanes.append(int(match.group(1)))
     lanes.sort()
     if not lanes or not banks:
-        sys.exit(f"lane_bank_paths: {len(lanes)} lanes and {len(banks)} banks in {path}")
+        fail(f"error: {len(lanes)} lanes and {len(banks)} banks in {path}")
 
-    def slack(from_pins, to_pins):
-        design.evalTclString(
-            f"set paths [find_timing_paths -path_delay max -from [get_pins {{{from_pins}}}] "
-            f"-to [get_pins {{{to_pins}}}]]")
-        value = design.evalTclString(
-            "if {[llength $paths]} {format %.3f [get_property [lindex $paths 0] slack]} else {return -}")
-        return value
+    # Extraction drops the router's patches from the wires in memory, so the
+    # routed lengths are read before it.
+    lengths = {net.getName(): wire_length(net) for net in block.getNets()}
+
+    # parasitics
+    # The extraction reaches the timer only through a SPEF, which is scaled to
+    # the slow corner as the flow scales it.
+    tcl(design, "set ::clock_tree_built 1")
+    tcl(design, f"read_sdc {SDC}")
+    # cut resistances in ohms, as sign-off extracts
+    for layer, ohms in (("Cont", 22.0), ("Via1", 20.0), ("Via2", 20.0), ("Via3", 20.0), ("Via4", 20.0),
+                        ("TopVia1", 4.0), ("TopVia2", 2.2)):
+        design.getTech().getDB().getTech().findLayer(layer).setResistance(ohms)
+    tcl(design, "define_process_corner -ext_model_index 0 nominal")
+    tcl(design, f"extract_parasitics -ext_model_file {RCX}")
+    tcl(design, "source flow/spef.tcl")
+    scale = tcl(design, "dict get $spef_scale slow")
+    with tempfile.TemporaryDirectory() as folder:
+        tcl(design, f"write_spef {folder}/nominal.spef")
+        tcl(design, f"scaled_spef {folder}/nominal.spef {folder}/slow.spef {scale}")
+        tcl(design, f"read_spef {folder}/slow.spef")
+    unannotated = unannotated_drivers(design)
+
+    lines = []
+    errors = []
+
+    def report(line):
+        print(line)
+        lines.append(line)
+
+    def measure(lane, bank, direction, options):
+        found = worst_path(design, f"-path_delay max {options}")
+        if found is None:
+            errors.append(f"lane {lane} bank {bank}: no {direction} path")
+            return "no path", "no path"
+        for pin in unannotated.intersection(path_pins(design)):
+            errors.append(f"lane {lane} bank {bank}: {direction} path driver {pin} has no parasitics")
+        length = 0
+        for net in path_nets(design, block):
+            if not lengths[net.getName()]:
+                errors.append(f"lane {lane} bank {bank}: {direction} net {net.getName()} is not routed")
+            length += lengths[net.getName()]
+        return f"{block.dbuToMicrons(length):.0f}", f"{found['slack']:.3f}"
 
     # A request runs from the lane's req_ pins to the far end of the bank's
-    # pin edge, and a response from there back to its rsp_ pins. Slack is the
-    # slow corner's, on extracted parasitics once the database is routed.
-    print(f"database {path}, {'extracted' if routed else 'placement estimate'}, slow corner, "
-          f"{len(lanes)} lanes and {len(banks)} banks")
-    print(f"{'lane':>4} {'bank':>4} {'req um':>8} {'rsp um':>8} {'req slack':>10} {'rsp slack':>10}")
+    # pin edge, and a response from there back to its rsp_ pins. The routed
+    # length adds up every net of the worst path, from the lane pin to the
+    # bank register or back.
+    report(f"database {path}, {len(lanes)} lanes and {len(banks)} banks")
+    report(f"func mode ({SDC}), slow corner ({CORNER} libraries), propagated clocks")
+    report(f"parasitics extracted by OpenRCX from the routes with IHP_rcx_patterns.rules and sign-off's cut "
+           f"resistances, capacitance scaled by {scale} for the slow corner (flow/spef.tcl)")
+    report("distance is Manhattan to the far end of the bank's pin edge, and routed length is the sum of the "
+           "whole routed wire of every net on the worst path")
+    report("")
+    report(f"{'lane':>4} {'bank':>4} {'req dist':>9} {'rsp dist':>9} {'req route':>10} {'rsp route':>10} "
+           f"{'req slack':>10} {'rsp slack':>10}")
+    report(f"{'':>4} {'':>4} {'um':>9} {'um':>9} {'um':>10} {'um':>10} {'ns':>10} {'ns':>10}")
     for lane in lanes:
         inst = block.findInst(f"u_core/u_lane{lane}")
         req = [p for it in inst.getITerms() if it.getMTerm().getName().startswith("req_")
@@ -120,22 +210,51 @@ def main():
             def farthest(points):
                 return max(abs(x - ex) + abs(y - ey) for x, y in points for ex, ey in ends)
 
-            request = slack(f"u_core/u_lane{lane}/req_*", f"u_core/u_bank{bank}/*/*")
-            response = slack(f"u_core/u_bank{bank}/*/*",
-                             f"u_core/u_lane{lane}/rsp_*")
-            print(f"{lane:>4} {bank:>4} {block.dbuToMicrons(farthest(req)):>8.0f} "
-                  f"{block.dbuToMicrons(farthest(rsp)):>8.0f} {request:>10} {response:>10}")
+            request_route, request_slack = measure(
+                lane, bank, "request",
+                f"-from [get_pins {{u_core/u_lane{lane}/req_*}}] -to [get_pins {{u_core/u_bank{bank}/*/*}}]")
+            response_route, response_slack = measure(
+                lane, bank, "response",
+                f"-from [get_pins {{u_core/u_bank{bank}/*/*}}] -to [get_pins {{u_core/u_lane{lane}/rsp_*}}]")
+            report(f"{lane:>4} {bank:>4} {block.dbuToMicrons(farthest(req)):>9.0f} "
+                   f"{block.dbuToMicrons(farthest(rsp)):>9.0f} {request_route:>10} {response_route:>10} "
+                   f"{request_slack:>10} {response_slack:>10}")
 
-    if routed:
-        print("longest routed nets at the lanes' pins")
-        for lane in lanes:
-            inst = block.findInst(f"u_core/u_lane{lane}")
-            for prefix in ("req_", "rsp_"):
-                nets = [it.getNet() for it in inst.getITerms()
-                        if it.getMTerm().getName().startswith(prefix) and it.getNet()]
-                longest = max(nets, key=wire_length)
-                print(f"lane {lane} {prefix:5} {longest.getName()} "
-                      f"{block.dbuToMicrons(wire_length(longest)):.0f} um")
+    # chip worst paths
+    # Hold is repaired at the fast corner, so the slow corner's hold path is
+    # given for comparison only.
+    report("")
+    report("worst paths of the chip, func mode, slow corner")
+    for delay, label in (("max", "setup"), ("min", "hold")):
+        found = worst_path(design, f"-path_delay {delay} -sort_by_slack -group_path_count 1")
+        if found is None:
+            errors.append(f"no {label} path in the chip")
+            continue
+        for pin in unannotated.intersection(path_pins(design)):
+            errors.append(f"worst {label} path driver {pin} has no parasitics")
+        report(f"{label:5} slack {found['slack']:.3f} ns ({found['check']} check)")
+        report(f"      start {found['start']}")
+        report(f"      end   {found['end']}")
+
+    report("")
+    report("longest routed nets at the lanes' pins")
+    for lane in lanes:
+        inst = block.findInst(f"u_core/u_lane{lane}")
+        for prefix in ("req_", "rsp_"):
+            nets = [it.getNet() for it in inst.getITerms()
+                    if it.getMTerm().getName().startswith(prefix) and it.getNet()]
+            if not nets:
+                errors.append(f"lane {lane}: no nets on its {prefix} pins")
+                continue
+            longest = max(nets, key=lambda net: lengths[net.getName()])
+            report(f"lane {lane} {prefix:5} {longest.getName()} "
+                   f"{block.dbuToMicrons(lengths[longest.getName()]):.0f} um")
+
+    if errors:
+        fail(*[f"error: {error}" for error in errors], f"{path} rejected with {len(errors)} errors")
+    if args.output:
+        with open(args.output, "w") as output:
+            output.write("\n".join(lines) + "\n")
 
 
 main()
