@@ -314,9 +314,9 @@ if {$corner eq "slow"} {
 
     # reset branches
     # Placement buffers the reset synchronizers' outputs in chains of buf_1
-    # and buf_2 up to ten deep, and the recovery check at bank 3's read
-    # registers through such a chain was the last setup miss of run chip-12
-    # (-0.046 ns), which repair did not mend. Each buf_1 and buf_2 of a chain
+    # and buf_2 up to ten deep. At global route of run chip-13 the recovery
+    # check through such a chain into bank 3's read registers was +0.08 ns,
+    # among the worst setup paths of the chip. Each buf_1 and buf_2 of a chain
     # whose last buffer is within 0.3 ns of failing takes a buf_4.
     set reset_nets {}
     foreach inst [$block getInsts] {
