@@ -312,49 +312,6 @@ if {$corner eq "slow"} {
         puts "eco: $gate_buffers clock gates buffered"
     }
 
-    # reset branches
-    # Placement buffers the reset synchronizers' outputs in chains of buf_1
-    # and buf_2 up to ten deep. At global route of run chip-13 the recovery
-    # check through such a chain into bank 3's read registers was +0.08 ns,
-    # among the worst setup paths of the chip. Each buf_1 and buf_2 of a chain
-    # whose last buffer is within 0.3 ns of failing takes a buf_4.
-    set reset_nets {}
-    foreach inst [$block getInsts] {
-        set iterm [$inst findITerm RESET_B]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set reset_nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    set reset_buffers {}
-    dict for {name net} $reset_nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set buffer [$driver getInst]
-        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-            continue
-        }
-        if {[catch {get_property [get_pins [$buffer getName]/X] slack_max} slack]} {
-            set slack 0.0
-        }
-        if {$slack > 0.3} {
-            continue
-        }
-        while {[regexp {^sg13g2_buf_(1|2)$} [[$buffer getMaster] getName]]} {
-            dict set reset_buffers [$buffer getName] 1
-            set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set buffer [$driver getInst]
-        }
-    }
-    foreach name [dict keys $reset_buffers] {
-        replace_cell [get_cells $name] sg13g2_buf_4
-    }
-    puts "eco: [dict size $reset_buffers] reset buffers upsized"
-
     if {$mode eq "func"} {
         set_case_analysis 0 $test_controls
     } else {
