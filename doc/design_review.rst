@@ -307,5 +307,20 @@ named by their ``+test=`` argument.
      - medium
      - ``make signoff`` builds each file that a configuration names before
        its sign-off, and the Makefile fixes the thread counts (lane 8, chip
-       12).
+       12). The lane sign-off runs beside the chip flow, and the own checks
+       beside the chip sign-off.
      - ``make signoff`` from a clean checkout (not yet run to its end)
+   * - DR-28
+     - ``scripts/lane_bank_paths.py`` extracted the routed chip but never
+       read the extraction into the timer, so the slacks of the lane-to-bank
+       table in the floorplan note (run chip-9, 4.1 ns or more) were timed
+       without wire parasitics. On the final database of run chip-12 the same
+       paths have 0.17 to 2.10 ns with the extraction read.
+     - medium
+     - The script writes the extraction to a SPEF scaled for the slow corner
+       as the flow scales it, reads it back, sums the routed length of the
+       nets on each worst path, and fails on a database without routes,
+       lanes or banks (``make floorplan-paths``, ``make
+       floorplan-paths-bad``). The note is written again from the closing
+       run.
+     - ``make floorplan-paths`` on the final database of run chip-12
