@@ -317,7 +317,10 @@ if {$corner eq "slow"} {
     } else {
         set_case_analysis 1 [get_ports test_mode]
     }
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    # Removing a buffer makes the incremental global router join the routes
+    # of its two nets at the buffer's pin. On chip-13's routes it found no
+    # segment there (GRT-0703) and stopped the round, so buffers stay.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 
     # SRAM data inputs
     # The record and edge macros' data pins need more hold at the slow
