@@ -384,37 +384,27 @@ Known misses
 ------------
 
 The chip is not signed off. The sign-off figures above are those of run
-chip-9. Run chip-11 built the chip with the flow of commits 7c1e983 to d868d91
-up to its route and its first two change rounds, and its later rounds, GDS
-and sign-off were not run. Each open item stands with its figure in
-``signoff/pending`` and in the README.
+chip-9. Run chip-13 built both levels of the present RTL from an empty
+build folder (``runs/chip-13.rst``), and its record says how far it went.
+Each open item stands with its figure in ``signoff/pending`` and in the
+README.
 
 * Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
   mutants against a bar of 26, and the survivors changed no lane port in the
   runs and traces made of them.
 * Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
   mutants, the ``levels`` check of the chip stays open.
-* Clock skew (``clock_skew``). On the first change round of run chip-11 the
-  port registers of the lanes are within 0.300 ns of the group mean, but the
-  check fails on clock slew at one bank 1 register (214 ps) and two
-  ``desc_clk_div`` pins (158 ps) against 150 ps at the typical corner, and in
-  shift on four descriptor port registers up to +0.941 ns from the mean of
-  their pad group (limit 0.800 ns).
+* Clock skew (``clock_skew``). CLOCK_SKEW_LINE
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.
-* Change round routes. The detailed routes of the change rounds leave 4 to 5
-  Metal3 shorts on a VDD via stack at the south-west corner of lane 1 (run
-  chip-11).
 * Size. The synthesis of commit df0238c gives the chip 57,778 cells against
   the first estimate of 31,000 (:doc:`plan`).
 * Line time. A run that continues an object takes the lane about 12 cycles
   against the estimated 6, and the testbench workload takes 277 cycles a line
   against its limit of 1,120.
-* Descriptor bursts (DR-18). After a dropped line, more than 9 open objects
-  overflow the 8-entry descriptor queue even with ``desc_ready`` high. The
-  loss is counted in DESC_DROP.
-* Seam point (DR-19). A run that spans a whole strip misses one top point
-  across two seams.
+* Bottom point (DR-24). A previous run across a whole strip that current
+  runs in both neighbouring strips touch misses its bottom point. A fix needs
+  a change of the hardened lane.
 * Process monitor. The monitor has no layout, and the chip GDS carries an
   empty cell in its place.

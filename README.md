@@ -14,31 +14,24 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 
 The design is **not signed off**. The lane's full run gives SIGNOFF OPEN,
 with only its mutant bar open: 25 of 30 against 26, counted by the lane's own
-bench, which is now its main bench and the one a release counts. The
-three-lane chip was last taken to a sealed, filled GDS and signed off in run
-chip-9 (SIGNOFF OPEN: 28 checks pass, `drc` on the Pad.fR `tool:` row and
-`levels` open). Since then the RTL has fixed DR-18 and DR-19, the grid keeps
-its via stacks out of the lanes' hub corners, and the change rounds trim far
-clock sinks. Run chip-12 built the frozen RTL with that flow through every
-change round to a routed final database with no routing marker, 0.046 ns
-short of setup on its own timing, and was not written to GDS or signed off.
-No build of the present RTL has been routed. Each miss stands in
-`signoff/pending` with its figure.
+bench, which is its main bench and the one a release counts (run chip-13).
+The three-lane chip was last taken to a sealed, filled GDS and signed off in
+run chip-9 (SIGNOFF OPEN: 28 checks pass, `drc` on the Pad.fR `tool:` row and
+`levels` open). Run chip-13 builds the present RTL (DR-18 and DR-19 fixed)
+from an empty build folder. CHIP13_STATUS No release has been made. Each
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Lane figures are from the lane's sign-off with its own bench and its views
-written without the driving cell (run chip-12's session, commit 7204078),
-with the layout of run chip-11. Chip figures are from run chip-9 (flow
-e54df3b) on its final database unless the row names run chip-12, which used
-the frozen RTL and the flow of commit 9bc09fc. A chip built from this
-checkout has the DR-18 and DR-19 changes and has not been measured past
-synthesis.
+Lane figures are from run chip-13, the lane's flow and full sign-off of the
+present RTL from an empty build folder. Chip figures are from run chip-9
+(flow e54df3b) on its final database unless the row names run chip-12 (the
+frozen RTL, flow 9bc09fc) or run chip-13 (the present RTL).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.203 ns; chip +0.296 ns | chip-11 (lane), chip-9 |
-| Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-11 (lane), chip-9 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.203 ns; chip +0.296 ns | chip-13 (lane), chip-9 |
+| Hold | no negative slack at slow and fast | lane +0.068 ns; chip func and shift +0.062 ns (fast) | chip-13 (lane), chip-9 |
 | Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
 | Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
 | Clock skew, final database of chip-12 | within the lane's budget | clock slew at most 103 ps at typical (limit 150 ps); lane port groups +0.329 ns at slow from two bank 1 registers (limit 0.300 ns), held at typical and fast; in shift the descriptor reset synchronizer +0.941 ns from the pad group's mean (limit 0.800 ns) | chip-12, `make clock-skew` |
@@ -50,8 +43,8 @@ synthesis.
 | DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-9 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-9 |
 | Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-9, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | lane sign-off of commit 7204078 |
-| Placed timing | within 5% of the period at the slow corner | lane +0.033 ns; chip +0.165 ns | chip-11, `reports/4_place_summary.txt` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-13 |
+| Placed timing | within 5% of the period at the slow corner | lane +0.033 ns; chip +0.203 ns | chip-13, `reports/4_place_summary.txt` |
 | Routing of the change rounds | no markers | 0 markers after the route (9 passes) and on the final database; the first round needs the cells at the lanes' hub corners given back their size (200 markers without it) | chip-12 |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` (Pad.fR `tool:` row) and `levels` (lane OPEN) open | chip-9 |
 
@@ -145,9 +138,6 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Weakness found and not fixed: a previous run across a whole strip that
   current runs in both neighbouring strips touch misses its bottom point
   (DR-24). A fix needs a change of the hardened lane.
-- `make views` writes the chip's Liberty with no arcs on the descriptor
-  port, since `desc_clk` is a clock generated on an output port. The views
-  have been built only from an earlier run's databases.
 - The process monitor has no layout. The chip's GDS carries an empty cell in
   its place, kept free of fill below TopMetal1, which
   `make top-gds MONITOR_GDS=FILE` fills with the analog team's layout.
