@@ -3,64 +3,105 @@ Floorplan note
 
 The chip is a 3,000 um die with a 2,298.24 um square core. The eight bank
 macros stand in a pinwheel along the core edges with their pins towards the
-centre. The three lanes, 651.84 um square, stand in the north-west, north-east
-and south-east corners of the interior with every port on the two edges that
-face the hub, and the south-west quarter above the monitor keep-out holds the
-camera capture and part of the hub. The cross between the lanes is 360 um
-wide, and the strips between the lanes and the bank macros are about 126 um.
-How the outlines were derived is in :doc:`plan`, and the pad order is in
-:doc:`pads`.
+centre, and the three lanes, 651.84 um square, stand in three corners of the
+interior. How the outlines were derived is in :doc:`plan`, and the pad order
+is in :doc:`pads`. The picture and the figures below come from the final
+database of run chip-12 (frozen RTL, flow 9bc09fc), the last chip taken
+through every change round. The closing run chip-13 had not reached its
+final database when this note was written.
 
-.. image:: ../runs/images/ludwigite_final_6.png
+.. image:: ../runs/images/ludwigite_final_12.png
    :width: 500
+
+Macros, channels, grid and pins
+-------------------------------
+
+The data flow sets the plan. Mask bytes enter from the camera pads on the
+west side, the lanes label them, every lane reaches every bank through the
+hub, and descriptors leave from the formatter beside the east pads. The
+banks therefore stand at the core edges, where each is equally far from the
+hub, and the lanes stand between the banks and the hub.
+
+The eight bank macros form a pinwheel along the core edges, with their pins
+towards the centre, so that no crossbar wire crosses a macro. Bank 0 is a row
+of two R0 macros along the north edge and bank 2 a row of two MX macros along
+the south edge. Banks 1 and 3 are columns of two macros, R270 on the east
+edge and R90 on the west edge, and the west column starts above the monitor
+keep-out. A 100 um gap between the two macros of each bank carries pad nets
+and the clock trunk, and soft blockages keep the placer out of it. Each bank
+controller lies in the strip along its macros' pin edge, with its read
+registers beside the SRAM data pins, because the SRAM's clock-to-output
+leaves less than 2 ns of the cycle at the slow corner.
+
+The lanes stand in the north-west, north-east and south-east corners of the
+interior, with their line buffers on their outer edges and every port on the
+two edges that face the hub. The south-west quarter above the keep-out holds
+the camera capture and part of the hub. The cross between the lanes is
+360 um wide, and the strips between the lanes and the bank macros are about
+126 um. Each strip carries its bank controller and every SRAM pin net of its
+row or column past the lanes. At 86 um the strips beside the east column
+overflowed at global route.
+
+The core ring is on TopMetal1 and TopMetal2, fed from the core supply pads
+on all four sides, and a mesh of vertical TopMetal1 and horizontal
+TopMetal2 straps covers the core. The TopMetal1 straps stand 15 um from the
+lanes' hub-facing edges, and no rail via stack is drawn within 100 um of a
+lane's hub corner, because the routes of the hub turn into the bank arms
+there (run chip-12). The lanes take their supply from TopMetal2 on their
+TopMetal1 pins. Only TopMetal1 and TopMetal2 cross the monitor keep-out.
 
 Lane-to-bank paths
 ------------------
 
-Every lane-to-bank path is one registered hop each way, from the lane's request
-register to the bank's input register and from the bank's read register to the
-lane's response register, so each direction has a full cycle. The table gives
-the Manhattan distance from the lane's ``req_`` and ``rsp_`` pins to the far
-end of the bank's pin edge, and the slack of the worst path from the lane's
-request pins into the bank and from the bank to the lane's response pins.
+Every lane-to-bank path is one registered hop each way, from the lane's
+request register to the bank's input register and from the bank's read
+register to the lane's response register, so each direction has a full
+cycle. The table gives the Manhattan distance from the lane's ``req_`` and
+``rsp_`` pins to the far end of the bank's pin edge, the routed length of the
+nets on the worst path in each direction, and that path's slack at the slow
+corner. The routed length counts the whole wire of each net, branches to
+other loads included.
 
-The figures come from ``scripts/lane_bank_paths.py`` on the chip's final
-database ``7_final.odb`` of run chip-9, after the change rounds and the
-electrical round, at the slow corner, extracted with the kit's rules and
-sign-off's cut resistances at nominal capacitance. The longest routed net at each lane's ports is given
-after the table.
+The figures come from ``make floorplan-paths`` (``scripts/lane_bank_paths.py``)
+on ``7_final.odb`` of run chip-12, with the routes extracted by OpenRCX with
+sign-off's cut resistances and the capacitance scaled by 1.12 for the slow
+corner, as the flow scales it. The lanes are timed through their timing
+views, without the flat corrections that the change rounds apply at the lane
+pins.
 
-==========  =============  =============  ================  ================
-Lane, bank  Request (um)   Response (um)  Request slack     Response slack
-==========  =============  =============  ================  ================
-0, 0        1,553          2,115          4.827 ns          5.775 ns
-0, 1        2,180          2,744          4.220 ns          5.712 ns
-0, 2        2,809          3,105          4.373 ns          5.508 ns
-0, 3        2,089          1,438          4.119 ns          5.727 ns
-1, 0        1,914          2,744          4.671 ns          5.714 ns
-1, 1        1,819          1,437          4.290 ns          5.386 ns
-1, 2        2,449          2,476          4.453 ns          5.017 ns
-1, 3        2,449          2,745          4.305 ns          5.705 ns
-2, 0        2,809          3,105          4.566 ns          5.583 ns
-2, 1        2,449          1,798          4.153 ns          5.702 ns
-2, 2        1,553          2,115          4.241 ns          5.285 ns
-2, 3        2,540          2,836          4.144 ns          5.878 ns
-==========  =============  =============  ================  ================
+==========  ========  ========  ========  ========  =========  =========
+Lane, bank  Request   Response  Request   Response  Request    Response
+            (um)      (um)      routed    routed    slack      slack
+                                (um)      (um)      (ns)       (ns)
+==========  ========  ========  ========  ========  =========  =========
+0, 0        1,553     2,115     2,440     2,024     1.810      1.706
+0, 1        2,180     2,744     1,542     2,489     0.814      0.961
+0, 2        2,809     3,105     2,487     2,723     0.367      1.143
+0, 3        2,089     1,438     1,584     1,972     0.762      1.151
+1, 0        1,914     2,744     2,534     2,030     2.045      1.617
+1, 1        1,819     1,437     1,787     2,537     0.658      0.702
+1, 2        2,449     2,476     2,573     2,401     0.815      2.098
+1, 3        2,449     2,745     1,781     1,661     0.693      1.650
+2, 0        2,809     3,105     3,339     2,314     1.418      1.607
+2, 1        2,449     1,798     2,710     2,614     0.168      0.863
+2, 2        1,553     2,115     3,367     2,677     0.193      2.010
+2, 3        2,540     2,836     2,529     1,974     0.367      1.187
+==========  ========  ========  ========  ========  =========  =========
 
-====  ======================================  ============================
-Lane  Longest request net                     Longest response net
-====  ======================================  ============================
-0     ``lane_req_valid[0]``, 312 um           ``net25350``, 725 um
-1     ``lane_req_valid[1]``, 500 um           ``rsp_data[213]``, 230 um
-2     ``lane_req_payload[269]``, 1,565 um     ``net25538``, 525 um
-====  ======================================  ============================
+Every pair meets setup, and the tightest are lane 2 to banks 1 and 2
+(0.17 and 0.19 ns). The worst path of the whole chip in func at the slow
+corner is not a lane-to-bank path. It runs from a bank 2 read register to
+the data input of its edge macro (``u_core/u_bank2/read_record[31]`` to
+``edge_memory/macro/A_DIN[60]``) and misses by 0.046 ns, because the SRAM's
+setup time at the slow corner takes a large part of the cycle. The worst
+hold path in func at the slow corner has +0.151 ns, on a bank 3 input
+register to its edge macro. Hold is repaired at the fast corner, where
+the final database has +0.029 ns.
 
-The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to the
-far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
-response, against the 2.0 mm first estimated, because any pinwheel puts one
-bank's far end in the corner opposite a lane. A net itself is shorter, since
-the crossbar registers each request and response in the hub. Every path has
-4.1 ns or more of slack. The response nets are shorter than in run chip-6
-because a buffer now stands beside the lane at each input whose slew was over
-0.4 ns on placement estimates. Every lane reads from every bank in 4 cycles on the
-final netlist of run chip-9, within the limit of 6 (``make latency-chip``).
+The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to
+the far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
+response by distance, against the 2.0 mm first estimated, because any
+pinwheel puts the far end of one bank in the corner opposite a lane. The
+longest routed net at a lane's pins is ``lane_req_payload[287]`` of lane 2,
+1,290 um. An earlier version of this table (run chip-9) was timed without
+the extraction and gave 4.1 ns or more of slack (DR-28).

@@ -394,7 +394,14 @@ README.
   runs and traces made of them.
 * Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
   mutants, the ``levels`` check of the chip stays open.
-* Clock skew (``clock_skew``). CLOCK_SKEW_LINE
+* Clock skew (``clock_skew``). On the final database of run chip-12 the
+  clock slew is at most 103 ps at the typical corner (limit 150 ps). At the
+  slow corner two bank 1 registers stand +0.329 ns from the mean of the lane
+  port groups (limit 0.300 ns), and in shift the descriptor reset
+  synchronizer stands +0.941 ns from the mean of its pad group (limit
+  0.800 ns). The clock tree of run chip-13 delays the camera and SPI domains
+  in shift and feeds the bank clock gates from higher in the tree, and its
+  final database has not been measured.
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.
