@@ -95,3 +95,43 @@ round's repair ran to its end, setup +0.063 ns on its own estimates::
         final |       0 |      16 |       12 |      0 |     7 |    +0.0% |    0.063 |        0.0 |        0.0 |      0 | u_core/u_bank2/edge_memory/macro/A_DIN[59]
     eco: 37 cells at the lanes' corners given back their size
     eco: 237 cells changed, 325 wires removed
+
+The round's own figures (``reports/7_1_eco_setup_summary.txt``), timed on
+its routes with the flat corrections at the lane pins::
+
+    func slow setup         -0.839 ns before, -0.620 ns after
+    func slow hold          -0.201 ns before, 0.041 ns after
+
+Its detailed route again stalled at lane 1's hub corner, 27 of 31 markers
+at pass 10 within 50 um of (1680, 1681), shorts and spacing on the hub's
+nets, and reached 0 at pass 19 with 37 cells there given back their size.
+Its antenna rounds also ended at 0 markers and 0 violations. The worst
+paths left run from lane 2's request pins into bank 1's input register
+(-0.620 ns) and from bank 1 into the engine (-0.36 ns), both for the later
+setup round and the electrical round to repair. Chip-12's first round had
+ended at -0.148 ns.
+
+What was not finished
+---------------------
+
+At the time of this record the hold round in func (7_2) was in its detailed
+route, and the shift hold round, the second setup round, the electrical
+round, the GDS, the chip's sign-off, ``make clock-skew``, ``make
+flat-timing``, the scan shift and latency runs on the final netlist and
+``make views`` had not run on this build. The chip's function groups were
+signed off on their own (``signoff run ... --only
+lock,design,bench,coverage,mutants,size``): all six pass, mutants included,
+with a bench line time of 277 cycles and 37,509 cells at synthesis. The
+test clock legs and the higher bank gate taps have therefore been measured
+only at the clock tree stage, and the skew misses of run chip-12 stand.
+
+========================  =====================  =====================
+Figure                    chip-12                chip-13
+========================  =====================  =====================
+Detailed route passes     9, 4,067 s             14, 6,022 s
+Markers after the route   0                      0
+First round               2,677 s, 0 markers     2,513 s, 0 markers
+First round setup after   -0.148 ns              -0.620 ns
+First round hold after    +0.108 ns              +0.041 ns
+Placed cell area          767,974 um2            771,082 um2
+========================  =====================  =====================
