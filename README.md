@@ -18,7 +18,11 @@ bench, which is its main bench and the one a release counts (run chip-13).
 The three-lane chip was last taken to a sealed, filled GDS and signed off in
 run chip-9 (SIGNOFF OPEN: 28 checks pass, `drc` on the Pad.fR `tool:` row and
 `levels` open). Run chip-13 builds the present RTL (DR-18 and DR-19 fixed)
-from an empty build folder. CHIP13_STATUS No release has been made. Each
+from an empty build folder. Its lane was signed off (OPEN, mutants only), and
+its chip was routed with no marker and taken through the first change round
+(0 markers, setup -0.620 ns on its own timing) when this README was written.
+Its later rounds, GDS and sign-off had not finished, so the chip figures
+below still come from runs chip-9 and chip-12. No release has been made. Each
 miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -86,6 +90,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make lane-abstract` | the lane to GDS and its timing views, one corner a session |
 | `make top-eco top-gds top-pads` | the chip to its routed database, the change rounds and the electrical round, the GDS with seal ring and fill, and the pad list |
 | `make pictures` | layout pictures of both levels |
+| `make floorplan-paths` | each lane-to-bank path's distance, routed length and slack on the chip's final database, with the extraction read (`reports/7_lane_bank_paths.txt`) |
 | `make top-congestion` | the global-route congestion at each lane's hub-facing corner, read before the detailed route |
 | `make views` | the hand-off views of both levels from their final databases into `build/views/`: the chip GDS, LEF, Liberty and SPEF for each corner, netlists with and without physical cells, and each mode's SDC |
 | `make views-check` | the monitor's LEF, Liberty, model and RTL stub agree on pins and directions |
@@ -122,13 +127,17 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - Clock skew (chip-12). Clock slew is within its limit. Two bank 1 registers
   stand +0.329 ns from the lanes' port groups' mean at the slow corner, and in
   shift the descriptor reset synchronizer stands +0.941 ns from the pad
-  group's mean.
+  group's mean. Chip-13's clock tree delays the camera and SPI domains in
+  shift and taps the bank gates higher, and has not been measured on a final
+  database.
 - The first change round routes only with the cells at the lanes' hub
   corners given back their size after repair; with the grid's stacks gone
   from those corners, it held 200 markers there without it (chip-12).
 - Run chip-12's final database misses setup by 0.046 ns on its own timing,
-  and no GDS or sign-off was made from it. The present RTL (DR-18 and DR-19
-  fixed) has not been built past synthesis.
+  at a bank 2 SRAM data input, and no GDS or sign-off was made from it. Run
+  chip-13, the present RTL, has not reached its final database.
+- Setup repair in the change rounds runs without buffer removal, since it
+  stopped chip-13's first round with GRT-0703 in the global router.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
