@@ -111,11 +111,20 @@ paths left run from lane 2's request pins into bank 1's input register
 setup round and the electrical round to repair. Chip-12's first round had
 ended at -0.148 ns.
 
+Hold round in func
+------------------
+
+The hold round at the fast corner (7_2) took 2,766 s, most of it in the
+last passes of its detailed route, and ended at 0 markers and 0 antenna
+violations. It left hold 5 ps short at the fast corner on its own timing::
+
+    func fast setup         3.270 ns before, 3.270 ns after
+    func fast hold          -0.082 ns before, -0.005 ns after
+
 What was not finished
 ---------------------
 
-At the time of this record the hold round in func (7_2) was in its detailed
-route, and the shift hold round, the second setup round, the electrical
+At the time of this record the shift hold round (7_3) had started, and it, the second setup round, the electrical
 round, the GDS, the chip's sign-off, ``make clock-skew``, ``make
 flat-timing``, the scan shift and latency runs on the final netlist and
 ``make views`` had not run on this build. The chip's function groups were
@@ -133,5 +142,6 @@ Markers after the route   0                      0
 First round               2,677 s, 0 markers     2,513 s, 0 markers
 First round setup after   -0.148 ns              -0.620 ns
 First round hold after    +0.108 ns              +0.041 ns
+Func hold round           416 s, +0.029 ns fast  2,766 s, -0.005 ns fast
 Placed cell area          767,974 um2            771,082 um2
 ========================  =====================  =====================

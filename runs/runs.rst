@@ -252,10 +252,10 @@ um2. Records are in this folder under the run's name.
    * - chip-13
      - cd3d45b (lane), fb6fb74 to dd76a1f (chip)
      - lw_lane and ludwigite, ``LANES`` 3
-     - present RTL from an empty build; lane flow and full sign-off (OPEN, mutants only); chip routed to 0 markers in 14 passes, first change round stopped twice at GRT-0703 and passed with buffer removal off; later rounds, GDS and sign-off not finished at the time of this record
+     - present RTL from an empty build; lane flow and full sign-off (OPEN, mutants only); chip routed to 0 markers in 14 passes, first change round stopped twice at GRT-0703 and passed with buffer removal off; func hold round to 0 markers; shift hold round, later rounds, GDS and sign-off not finished at the time of this record
      - lane +0.203; chip -0.620 (7_1, own timing, flat lane corrections)
      - not recorded
-     - lane +0.068 (fast); chip +0.041 (7_1, slow)
+     - lane +0.068 (fast); chip -0.005 (7_2, fast)
      - 0
-     - 0 after the route and after the first change round
+     - 0 after the route and after each of the first two change rounds
      - 771,082 (placed)

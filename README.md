@@ -19,8 +19,9 @@ The three-lane chip was last taken to a sealed, filled GDS and signed off in
 run chip-9 (SIGNOFF OPEN: 28 checks pass, `drc` on the Pad.fR `tool:` row and
 `levels` open). Run chip-13 builds the present RTL (DR-18 and DR-19 fixed)
 from an empty build folder. Its lane was signed off (OPEN, mutants only), and
-its chip was routed with no marker and taken through the first change round
-(0 markers, setup -0.620 ns on its own timing) when this README was written.
+its chip was routed with no marker and taken through the first two change
+rounds (0 markers, setup -0.620 ns at slow and hold -0.005 ns at fast on the
+rounds' own timing) when this README was written.
 Its later rounds, GDS and sign-off had not finished, so the chip figures
 below still come from runs chip-9 and chip-12. No release has been made. Each
 miss stands in `signoff/pending` with its figure.
