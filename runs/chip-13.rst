@@ -124,8 +124,8 @@ violations. It left hold 5 ps short at the fast corner on its own timing::
 What was not finished
 ---------------------
 
-At the time of this record the shift hold round (7_3) had started, and it, the second setup round, the electrical
-round, the GDS, the chip's sign-off, ``make clock-skew``, ``make
+At the time of this record the shift hold round (7_3) had started. It, the
+second setup round, the electrical round, the GDS, the chip's sign-off, ``make clock-skew``, ``make
 flat-timing``, the scan shift and latency runs on the final netlist and
 ``make views`` had not run on this build. The chip's function groups were
 signed off on their own (``signoff run ... --only
