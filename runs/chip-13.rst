@@ -125,14 +125,15 @@ What was not finished
 ---------------------
 
 At the time of this record the shift hold round (7_3) had started. It, the
-second setup round, the electrical round, the GDS, the chip's sign-off, ``make clock-skew``, ``make
-flat-timing``, the scan shift and latency runs on the final netlist and
-``make views`` had not run on this build. The chip's function groups were
-signed off on their own (``signoff run ... --only
-lock,design,bench,coverage,mutants,size``): all six pass, mutants included,
-with a bench line time of 277 cycles and 37,509 cells at synthesis. The
-test clock legs and the higher bank gate taps have therefore been measured
-only at the clock tree stage, and the skew misses of run chip-12 stand.
+second setup round, the electrical round, the GDS, the chip's sign-off,
+``make clock-skew``, ``make flat-timing``, the scan shift and latency runs
+on the final netlist and ``make views`` had not run on this build. The
+chip's function groups were signed off on their own (``signoff run ...
+--only lock,design,bench,coverage,mutants,size``): all six pass, mutants
+included, with a bench line time of 277 cycles and 37,509 cells at
+synthesis. The test clock legs and the higher bank gate taps have therefore
+been measured only at the clock tree stage, and the skew misses of run
+chip-12 stand.
 
 ========================  =====================  =====================
 Figure                    chip-12                chip-13
