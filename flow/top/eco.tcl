@@ -42,23 +42,16 @@ if {$mode eq "shift"} {
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# ports and weak buffers
-# A hold buffer on a port's net lands between the pad cell and its bond
-# pad, where no route can reach it, so the port nets are kept as they are.
-# A round's new nets are routed among the finished routes of the hub and
+# pad nets and weak buffers
+# The nets at the pads are kept as they are (keep_pad_nets in
+# flow/top/eco_routes.tcl). A round's new nets are routed among the finished routes of the hub and
 # came out up to three times longer than their estimate, so the rounds use
 # no buf_1 (one drove a 0.53 pF reset branch in 2.5 ns).
-set port_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL"} {
-        lappend port_nets [$bterm getNet]
-        [$bterm getNet] setDoNotTouch 1
-    }
-}
+source flow/top/eco_routes.tcl
+set port_nets [keep_pad_nets]
 set_dont_use sg13g2_buf_1
 
 # starting state
-source flow/top/eco_routes.tcl
 set block [ord::get_db_block]
 record_start
 
@@ -339,6 +332,24 @@ if {$corner eq "slow"} {
 # 80 um of the corner that faces the core centre are given back their size
 # after every round's repair, since the resizer refuses to buffer a net with
 # a dont_touch load.
+# A cell whose own size its paths need keeps it: in chip-14's first round the
+# resizer upsized a string of ten buf_1 on bank 1's forward select near lane
+# 1's corner, and giving them back their size left that path at -0.727 ns
+# once routed. A setup round therefore restores a cell only while the worst
+# setup slack through it stays at or above the round's margin.
+proc worst_slack_through {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -354,6 +365,7 @@ foreach lane [$block getInsts] {
     lappend lane_corners [list $corner_x $corner_y]
 }
 set restored 0
+set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name] || [[$inst getMaster] isBlock]} {
@@ -367,13 +379,21 @@ foreach inst [$block getInsts] {
     foreach lane_corner $lane_corners {
         lassign $lane_corner corner_x corner_y
         if {abs([$box xMin] - $corner_x) <= $reach && abs([$box yMin] - $corner_y) <= $reach} {
-            replace_cell [get_cells $name] $original
-            incr restored
+            set repaired [[$inst getMaster] getName]
+            set cell [get_cells $name]
+            replace_cell $cell $original
+            if {$corner eq "slow" && [worst_slack_through $cell] < 0.05} {
+                replace_cell $cell $repaired
+                puts "eco: $name keeps $repaired for setup"
+                incr kept
+            } else {
+                incr restored
+            }
             break
         }
     }
 }
-puts "eco: $restored cells at the lanes' corners given back their size"
+puts "eco: $restored cells at the lanes' corners given back their size, $kept kept for setup"
 
 legalize_changes
 lassign [remove_changed_wires] moved changed

@@ -41,16 +41,9 @@ set ::clock_tree_built 1
 read_sdc constraints/ludwigite_func.sdc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
 
-set port_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL"} {
-        lappend port_nets [$bterm getNet]
-        [$bterm getNet] setDoNotTouch 1
-    }
-}
-
 # starting state
 source flow/top/eco_routes.tcl
+set port_nets [keep_pad_nets]
 set block [ord::get_db_block]
 record_start
 

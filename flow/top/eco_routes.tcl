@@ -2,6 +2,40 @@
 # net whose pins are resized, moved or new loses its wires, and the router
 # draws it again with the rest left in place.
 
+# Nets at the pads are kept as they are. A buffer on a port's net lands
+# between the pad cell and its bond pad, where no route can reach it. A
+# buffer on the net from a pad cell to the core is legalized into the
+# channel between the pads and the blocks, which is one gcell wide on the
+# west side: in chip-14's shift hold round the buffer for cam_data[4] landed
+# 360 um from its pad, and the incremental global route overflowed a Metal2
+# edge there (GRT-0116). Hold buffers then go on the nets further in.
+# Returns the nets, each marked dont_touch until the round's end.
+proc keep_pad_nets {} {
+    set kept {}
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            lappend kept [$bterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend kept $net
+            }
+        }
+    }
+    set kept [lsort -unique $kept]
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+    return $kept
+}
+
 proc pin_set {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
