@@ -332,11 +332,8 @@ if {$corner eq "slow"} {
 # 80 um of the corner that faces the core centre are given back their size
 # after every round's repair, since the resizer refuses to buffer a net with
 # a dont_touch load.
-# A cell whose own size its paths need keeps it: in chip-14's first round the
-# resizer upsized a string of ten buf_1 on bank 1's forward select near lane
-# 1's corner, and giving them back their size left that path at -0.727 ns
-# once routed. A setup round therefore restores a cell only while the worst
-# setup slack through it stays at or above the round's margin.
+# A setup round gives a cell back its size only while the worst setup slack
+# through it stays at or above the round's margin.
 proc worst_slack_through {cell} {
     set worst 1e30
     foreach pin [get_pins -of_objects $cell] {

@@ -92,6 +92,44 @@ set before [capacitance_violators $reports/${stage}_capacitance_before.txt]
 set slack_before [slack_line before]
 puts "eco: [llength $before] drivers over their capacitance limit: $before"
 
+# drivers of nets over their slew limit
+# A crossbar gate at a lane's hub corner can drive a lane's input buffer
+# 1 mm away, and the change rounds give the corner cells back their size, so
+# in run chip-15 three such nets reached 2.67 ns of slew at the slow corner
+# against 2.51 ns. The driver of each net with a pin over its limit is
+# upsized with the capacitance violators.
+proc driver_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    return [get_pins -quiet -of_objects $net -filter direction==output]
+}
+
+proc slew_drivers {file} {
+    report_check_types -max_slew -violators > $file
+    set found {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]
+                || [string match pad_*/pad $name]} {
+            continue
+        }
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [driver_of $pin]
+        }
+        if {[llength $pin] == 1 && ![string match pad_* [get_full_name $pin]]} {
+            lappend found [get_full_name $pin]
+        }
+    }
+    close $handle
+    return [lsort -unique $found]
+}
+
+set slow_drivers [slew_drivers $reports/${stage}_slew_before.txt]
+puts "eco: [llength $slow_drivers] drivers of nets over their slew limit: $slow_drivers"
+
 # upsizing
 # Each driver takes the first drive of its own function at four times its
 # present one or more (the largest where there is none), which gives about
@@ -122,7 +160,7 @@ proc stronger_master {master} {
 }
 
 set upsized 0
-foreach name $before {
+foreach name [lsort -unique [concat $before $slow_drivers]] {
     set inst [get_cells -of_objects [get_pins $name]]
     set master [get_property $inst ref_name]
     set stronger [stronger_master $master]
@@ -138,6 +176,8 @@ estimate_parasitics -placement
 read_scaled_spefs $out/${stage}_nominal.spef
 set left [capacitance_violators $reports/${stage}_capacitance_upsized.txt]
 puts "eco: $upsized drivers upsized, [llength $left] over their limit before routing: $left"
+set left [slew_drivers $reports/${stage}_slew_upsized.txt]
+puts "eco: [llength $left] drivers of nets over their slew limit before routing: $left"
 
 # weak drivers of the flat grant paths
 # The grant into a lane leaves the crossbar from a nand4_1, the kit's only
@@ -154,13 +194,6 @@ exec env TARGETS=$reports/${stage}_flat_targets.txt FLAT_THRESHOLD=0.0 \
     FLAT_TOP_NETLIST=$out/${stage}_source.v FLAT_TOP_SPEF=$out/${stage}_slow.spef \
     FLAT_LANE_NETLIST=$views/6_final.v FLAT_LANE_SPEF=$out/${stage}_lane_slow.spef \
     sta -no_init -exit flow/top/flat_targets.tcl > $out/logs/${stage}_flat_targets.log 2>@1
-proc driver_of {pin} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        return ""
-    }
-    return [get_pins -quiet -of_objects $net -filter direction==output]
-}
 set weak {}
 set handle [open $reports/${stage}_flat_targets.txt]
 while {[gets $handle line] >= 0} {
