@@ -6,11 +6,9 @@ macros stand in a pinwheel along the core edges with their pins towards the
 centre, and the three lanes, 651.84 um square, stand in three corners of the
 interior. How the outlines were derived is in :doc:`plan`, and the pad order
 is in :doc:`pads`. The picture and the figures below come from the final
-database of run chip-12 (frozen RTL, flow 9bc09fc), the last chip taken
-through every change round. The closing run chip-14 stopped in its shift
-hold round (``runs/chip-14.rst``), so it has no final database to measure.
+database of run chip-15 (``runs/chip-15.rst``), which builds the present RTL.
 
-.. image:: ../runs/images/ludwigite_final_12.png
+.. image:: ../runs/images/chip-15_final.png
    :width: 500
 
 Macros, channels, grid and pins
@@ -63,7 +61,7 @@ corner. The routed length counts the whole wire of each net, branches to
 other loads included.
 
 The figures come from ``make floorplan-paths`` (``scripts/lane_bank_paths.py``)
-on ``7_final.odb`` of run chip-12, with the routes extracted by OpenRCX with
+on ``7_final.odb`` of run chip-15, with the routes extracted by OpenRCX with
 sign-off's cut resistances and the capacitance scaled by 1.12 for the slow
 corner, as the flow scales it. The lanes are timed through their timing
 views, without the flat corrections that the change rounds apply at the lane
@@ -74,34 +72,32 @@ Lane, bank  Request   Response  Request   Response  Request    Response
             (um)      (um)      routed    routed    slack      slack
                                 (um)      (um)      (ns)       (ns)
 ==========  ========  ========  ========  ========  =========  =========
-0, 0        1,553     2,115     2,440     2,024     1.810      1.706
-0, 1        2,180     2,744     1,542     2,489     0.814      0.961
-0, 2        2,809     3,105     2,487     2,723     0.367      1.143
-0, 3        2,089     1,438     1,584     1,972     0.762      1.151
-1, 0        1,914     2,744     2,534     2,030     2.045      1.617
-1, 1        1,819     1,437     1,787     2,537     0.658      0.702
-1, 2        2,449     2,476     2,573     2,401     0.815      2.098
-1, 3        2,449     2,745     1,781     1,661     0.693      1.650
-2, 0        2,809     3,105     3,339     2,314     1.418      1.607
-2, 1        2,449     1,798     2,710     2,614     0.168      0.863
-2, 2        1,553     2,115     3,367     2,677     0.193      2.010
-2, 3        2,540     2,836     2,529     1,974     0.367      1.187
+0, 0        1,553     2,115     1,364     2,277     1.062      0.659
+0, 1        2,180     2,744     1,345     2,374     0.734      1.165
+0, 2        2,809     3,105     2,440     3,347     0.306      1.414
+0, 3        2,089     1,438     1,923     2,071     0.162      1.945
+1, 0        1,914     2,744     2,287     2,337     1.345      1.034
+1, 1        1,819     1,437     1,284     2,202     0.809      1.383
+1, 2        2,449     2,476     2,037     3,506     0.667      1.089
+1, 3        2,449     2,745     2,114     1,832     0.411      1.733
+2, 0        2,809     3,105     3,733     2,541     0.335      0.531
+2, 1        2,449     1,798     2,483     2,450     0.428      0.994
+2, 2        1,553     2,115     2,325     3,407     0.553      1.302
+2, 3        2,540     2,836     3,246     2,047     0.040      2.220
 ==========  ========  ========  ========  ========  =========  =========
 
-Every pair meets setup, and the tightest are lane 2 to banks 1 and 2
-(0.17 and 0.19 ns). The worst path of the whole chip in func at the slow
-corner is not a lane-to-bank path. It runs from a bank 2 read register to
-the data input of its edge macro (``u_core/u_bank2/read_record[31]`` to
-``edge_memory/macro/A_DIN[60]``) and misses by 0.046 ns, because the SRAM's
-setup time at the slow corner takes a large part of the cycle. The worst
-hold path in func at the slow corner has +0.151 ns, on a bank 3 input
-register to its edge macro. Hold is repaired at the fast corner, where
-the final database has +0.029 ns.
+Every pair meets setup. The tightest, lane 2 to bank 3 (0.040 ns), is also
+the worst path of the whole chip in func at the slow corner. It ends at
+the enable of bank 3's clock gate, which a lane request opens for the
+next cycle. The worst hold path in func at the slow corner has +0.123 ns,
+on a bank 3 input register to its record macro. Hold is repaired at the
+fast corner, where the final database timed flat with the lanes has
++0.051 ns (``make flat-timing``).
 
 The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to
 the far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
 response by distance, against the 2.0 mm first estimated, because any
 pinwheel puts the far end of one bank in the corner opposite a lane. The
-longest routed net at a lane's pins is ``lane_req_payload[287]`` of lane 2,
-1,290 um. An earlier version of this table (run chip-9) was timed without
+longest routed net at a lane's pins is ``lane_req_payload[270]`` of lane 2,
+1,056 um. An earlier version of this table (run chip-9) was timed without
 the extraction and gave 4.1 ns or more of slack (DR-28).

@@ -277,22 +277,21 @@ flip-flops only.
 =====  ============  =============  ==========  ====================================
 Chain  Scan in       Scan out       Flip-flops  Contents
 =====  ============  =============  ==========  ====================================
-0      cam_data[0]   desc_data[0]   1,297       61 of the top, lane 0's 1,236
-1      cam_data[1]   desc_data[1]   1,297       61 of the top, lane 1's 1,236
-2      cam_data[2]   desc_data[2]   1,297       61 of the top, lane 2's 1,236
-3      cam_data[3]   desc_data[3]   1,296       top
-4      cam_data[4]   desc_data[4]   1,296       top
-5      cam_data[5]   desc_data[5]   1,296       top
-6      cam_data[6]   desc_data[6]   1,296       top
-7      cam_data[7]   desc_data[7]   1,296       top
+0      cam_data[0]   desc_data[0]   1,309       72 of the top, lane 0's 1,237
+1      cam_data[1]   desc_data[1]   1,309       72 of the top, lane 1's 1,237
+2      cam_data[2]   desc_data[2]   1,309       72 of the top, lane 2's 1,237
+3      cam_data[3]   desc_data[3]   1,309       top
+4      cam_data[4]   desc_data[4]   1,309       top
+5      cam_data[5]   desc_data[5]   1,309       top
+6      cam_data[6]   desc_data[6]   1,308       top
+7      cam_data[7]   desc_data[7]   1,308       top
 =====  ============  =============  ==========  ====================================
 
-The lengths were last measured in run chip-9, where ``make scanshift-chip``
-shifted eight chains of 1,297 and 1,296 flip-flops bit for bit through the
-final netlist. The split between the chains is that of run chip-5, and
-run chip-7 kept the lengths when it moved the chain heads. The 10,371
-flip-flops are those of the synthesized chip (``scripts/unit_cells.py``). A
-full load of the longest chain takes 1,297 shift cycles, 51.9 us at 25 MHz.
+The lengths were measured in run chip-15, where ``make scanshift-chip``
+shifted eight chains of 1,309 and 1,308 flip-flops bit for bit through the
+final netlist. The 10,470 flip-flops are those of the synthesized chip (6,759
+in the top and 1,237 in each lane). A full load of the longest chain takes
+1,309 shift cycles, 52.4 us at 25 MHz.
 
 Process monitor
 ---------------
@@ -385,24 +384,28 @@ Known misses
 ------------
 
 The chip is not signed off. The sign-off figures above are those of run
-chip-9. Run chip-14 built both levels of the present RTL from an empty
-build folder (``runs/chip-14.rst``), and its record says how far it went.
-Each open item stands with its figure in ``signoff/pending`` and in the
-README.
+chip-9. Runs chip-14 and chip-15 built both levels of the present RTL to a
+sealed, filled GDS (``runs/chip-14.rst``, ``runs/chip-15.rst``), and the
+second record gives its sign-off as far as it went. Each open item stands
+with its figure in ``signoff/pending`` and in the README.
 
 * Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
   mutants against a bar of 26, and the survivors changed no lane port in the
   runs and traces made of them.
 * Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
   mutants, the ``levels`` check of the chip stays open.
-* Clock skew (``clock_skew``). On the final database of run chip-12 the
-  clock slew is at most 103 ps at the typical corner (limit 150 ps). At the
-  slow corner two bank 1 registers stand +0.329 ns from the mean of the lane
-  port groups (limit 0.300 ns), and in shift the descriptor reset
-  synchronizer stands +0.941 ns from the mean of its pad group (limit
-  0.800 ns). Since run chip-13 the clock tree delays the camera and SPI
-  domains in shift and feeds the bank clock gates from higher in the tree,
-  and no final database of that tree has been measured.
+* Clock skew (``clock_skew``). On the final database of run chip-15 the
+  clock slew is at most 90 ps at the typical corner (limit 150 ps). At the
+  slow corner in func one register file register stands up to +0.419 ns
+  from the mean of each lane port group (limit 0.300 ns). The groups are held
+  at the typical and fast corners, and so is the pad group in shift.
+* Slew (``ludwigite:electrical:slew/*``). On the final database of run
+  chip-15 three crossbar nets at lane 1's hub corner are over their slew
+  limit at the slow corner (2.669 ns against 2.507 ns), which the electrical
+  round repairs from commit 3e1fc3c on.
+* Flat timing (``flat_timing``). Timed flat with the lanes, lane 2's request
+  into bank 3's clock gate enable misses setup by 0.004 ns at the slow
+  corner (run chip-15).
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.

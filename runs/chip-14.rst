@@ -230,3 +230,5 @@ round's hold miss at the camera capture registers in shift (-0.469 ns) is
 new in this run, and its repair places a buffer beside a west pad, where the
 earlier runs changed nothing. The next run has to find where that buffer's
 guides overflow and place that buffer where the global router has room.
+Run chip-15 found it at the core's west edge and kept the pad nets out of
+the rounds' repair (``runs/chip-15.rst``).

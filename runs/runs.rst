@@ -279,3 +279,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 after the route and after each of the first two change rounds
      - 771,537 (placed; 789,601 before tie sharing)
+   * - chip-15
+     - 9279783 (to the route), a8ee57c (change rounds)
+     - ludwigite, ``LANES`` 3
+     - chip-14's routed database through every change round and the electrical round to 7_final, GDS with seal ring and fill, own checks, sign-off (``drc`` not finished when recorded)
+     - +0.040 (7_final, own timing); sign-off ``slack`` passes; flat -0.004
+     - 0 (7_final)
+     - +0.123 (7_final); +0.051 (flat, fast)
+     - 0
+     - 0 after every round but 7_4 (5 shorts at lane 1's corner, cleared by 7_final)
+     - 866,086 (final, without fill and decap)

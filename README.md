@@ -14,47 +14,45 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 
 The design is **not signed off**. Run chip-14 builds the present RTL, with
 the fixes of DR-13, DR-24 and DR-29 to DR-33 (`doc/design_review.rst`), from
-an empty build folder. Its lane gives SIGNOFF OPEN, with only its mutant bar
+an empty build folder to the detailed route, and run chip-15 takes that
+routed chip through every change round to a sealed, filled GDS
+(`runs/chip-15.rst`). The lane gives SIGNOFF OPEN, with only its mutant bar
 open: 25 of 30 against 26, counted by the lane's own bench, which is its main
-bench and the one a release counts. Its chip passed global route with no
-overflow and setup +0.044 ns, the detailed route ended at 0 markers, and
-the first change round ended at 0 markers with setup -0.727 ns at slow on its
-own timing, on a string of fanout buffers in bank 1 (runs/chip-14.rst). The
-func hold round ended at 0 markers with hold +0.031 ns at fast. The shift
-hold round stopped in the incremental global route (GRT-0116) after a hold
-buffer at a camera data pad, so the later rounds, GDS and sign-off of
-chip-14 did not run, so the chip's layout figures below still come from runs chip-9 and
-chip-12, built from older RTL. The three-lane chip was last taken to a
-sealed, filled GDS and signed off in run chip-9 (SIGNOFF OPEN: 28 checks
-pass, `drc` on the Pad.fR `tool:` row and `levels` open). No release has been
-made. Each miss stands in `signoff/pending` with its figure.
+bench and the one a release counts. On the chip's final database sign-off
+passes setup and hold in both modes at every corner (`slack`), LVS and IR
+drop, and fails `electrical` on five pins of three long crossbar nets
+over their slew limit, which the electrical round now repairs (commit
+3e1fc3c, not yet run). Its `drc` check had not finished when this was
+written. Flat timing with the lanes misses setup
+by 0.004 ns on one lane-to-bank path. No release has been made. Each miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Lane figures are from run chip-14, the lane's flow and full sign-off of the
-present RTL from an empty build folder. Chip figures are from run chip-9
-(flow e54df3b) on its final database unless the row names run chip-12 (the
-frozen RTL, flow 9bc09fc) or run chip-14 (the present RTL).
+present RTL from an empty build folder, whose sign-off run chip-15 repeated
+with the same result. Chip figures are from run chip-15 on its final
+database unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.269 ns; chip +0.296 ns | chip-14 (lane), chip-9 |
-| Hold | no negative slack at slow and fast | lane +0.078 ns; chip func and shift +0.062 ns (fast) | chip-14 (lane), chip-9 |
-| Flat timing across the levels | no negative slack | func setup +0.053 ns at slow; func and shift hold +0.029 ns at fast, with parasitics scaled per corner as sign-off scales them (chip-8: -0.504 ns on 35 endpoints) | chip-9, `make flat-timing` |
-| Clock skew at port registers | within the lane's budget | lane port registers up to +0.427 ns from their group's mean at slow (limit 0.300 ns); clock slew at most 150 ps at typical | chip-9, `make clock-skew` |
-| Clock skew, final database of chip-12 | within the lane's budget | clock slew at most 103 ps at typical (limit 150 ps); lane port groups +0.329 ns at slow from two bank 1 registers (limit 0.300 ns), held at typical and fast; in shift the descriptor reset synchronizer +0.941 ns from the pad group's mean (limit 0.800 ns) | chip-12, `make clock-skew` |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.269 ns; chip: sign-off `slack` passes in func and shift at every corner, +0.040 ns on the flow's own timing | chip-14 (lane), chip-15 |
+| Hold | no negative slack at slow and fast | lane +0.078 ns; chip: sign-off `slack` passes, +0.123 ns at slow on the flow's own timing | chip-14 (lane), chip-15 |
+| Flat timing across the levels | no negative slack | func setup -0.004 ns at slow on one endpoint (lane 2 into bank 3's clock gate enable); func and shift hold +0.051 ns at fast; shift setup +10.935 ns | chip-15, `make flat-timing` |
+| Clock skew at port registers | within the lane's budget | clock slew at most 90 ps at typical (limit 150 ps); at slow in func each lane's port group has one register up to +0.419 ns from its mean (limit 0.300 ns), held at typical and fast; in shift the pad group is held, +0.775 ns against 0.800 ns | chip-15, `make clock-skew` |
 | Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-14, sign-off `bench` |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-9 |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-15 |
 | Utilization | 50% | 55.0% placed, counted flat with the lanes' cells (window 45 to 55%) | chip-14, `make check-floorplan` |
 | Cells | about 31,000 | 59,016 at synthesis with three lanes (lanes 3 x 6,853, top 38,457) | chip-14 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-9 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC clean but for the 847 Pad.fR markers of the kit's bond pads (a `tool:` row), every density rule met | chip-9 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill (Metal4 and Metal5 at about 45%) | chip-9 |
-| Scan | eight chains, balanced within 10% | 1,297 and 1,296 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-9, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-14 |
+| Slew and capacitance | within the Liberty limits | lane within them; chip: 5 pins over their slew limit at slow, worst 2.669 ns against 2.507 ns (`electrical` fails) | chip-14 (lane), chip-15 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-15 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC not finished when recorded (chip-9: clean but for the 847 Pad.fR markers of the kit's bond pads, a `tool:` row) | chip-14 (lane), chip-15 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-15 |
+| Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-15, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-15 |
 | Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.070 ns | chip-14, `reports/4_place_summary.txt` |
-| Routing of the change rounds | no markers | 0 markers after the route (9 passes) and on the final database; the first round needs the cells at the lanes' hub corners given back their size (200 markers without it) | chip-12 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` (Pad.fR `tool:` row) and `levels` (lane OPEN) open | chip-9 |
+| Routing of the change rounds | no markers | 0 markers on the final database; the last setup round ended at its pass limit with 5 shorts at lane 1's hub corner, which the electrical round's route cleared | chip-15 |
+| Chip sign-off | SIGNOFF PASS | 26 groups pass, among them `slack`, `lvs`, `ir`, `routing`, `mutants` and `gatesim`; `electrical` fails on slew; `drc` not finished when recorded; `levels` open while the lane is OPEN | chip-15 |
 
 ## Layout of the repository
 
@@ -129,27 +127,25 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   bench, which a release counts. The five survivors change no lane port in
   any run or trace (reasons in `signoff/pending`), and while the lane's run is
   OPEN the chip's `levels` check stays open.
-- Clock skew (chip-12). Clock slew is within its limit. Two bank 1 registers
-  stand +0.329 ns from the lanes' port groups' mean at the slow corner, and in
-  shift the descriptor reset synchronizer stands +0.941 ns from the pad
-  group's mean. Since chip-13 the clock tree delays the camera and SPI
-  domains in shift and taps the bank gates higher. At chip-14's clock tree
-  stage the camera and SPI registers stand at 3.478 and 3.358 ns in shift
-  against 3.797 ns for the descriptor registers, and no final database has
-  been measured.
-- The first change round routes only with the cells at the lanes' hub
-  corners given back their size after repair; with the grid's stacks gone
-  from those corners, it held 200 markers there without it (chip-12).
-- Run chip-12's final database misses setup by 0.046 ns on its own timing,
-  at a bank 2 SRAM data input, and no GDS or sign-off was made from it. Run
-  chip-14, the present RTL, stopped in its shift hold round with GRT-0116
-  after a hold buffer on the net of the `cam_data[5]` pad, whose cause was
-  not found.
+- Slew on three crossbar nets (chip-15). Three `nand2_1` at lane 1's hub
+  corner drive lane 0's input buffers about 1 mm away, and the change rounds
+  give the corner cells back their size. The electrical round upsizes such
+  drivers since commit 3e1fc3c, which also corrects a comment in
+  `flow/top/eco.tcl`, so the next run repeats every change round.
+- Flat timing misses by 0.004 ns on lane 2's request into bank 3's clock
+  gate enable, which the lanes' timing views give +0.040 ns.
+- Clock skew. Each lane's port group at the slow corner in func has one
+  register, `u_core/u_regs/label_overflow[2]`, up to 0.419 ns from the
+  group's mean against 0.300 ns. The groups are held at the typical and fast
+  corners, and the shift pad group is held since chip-13's clock tree.
+- The change rounds route only with the cells at the lanes' hub corners given
+  back their size, and the last setup round of chip-15 still stopped at its
+  pass limit with 5 shorts at lane 1's corner, cleared by the electrical
+  round. Setup repair in the rounds runs without buffer removal, since it
+  stopped chip-13's first round with GRT-0703 in the global router.
 - The placed chip counts 55.0% flat against the floorplan check's upper
   bound of 55%, with neighbouring tie cells sharing a net (chip-14). Any
   further growth of the top fails the check.
-- Setup repair in the change rounds runs without buffer removal, since it
-  stopped chip-13's first round with GRT-0703 in the global router.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
 - The chip is nearly twice the planned cell count, mostly flip-flops with
