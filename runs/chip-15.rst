@@ -174,10 +174,35 @@ violators' drivers to the electrical round's upsizing. On a copy of this
 run's final database with its routed parasitics the step upsized the three
 gates to ``nand2_2`` and left no pin over its limit.
 
+Partial DRC output
+------------------
+
+The ``drc`` check had not ended when this record was written, but five of
+its decks had written their marker files in ``build/signoff/ludwigite/drc``.
+The back-end deck holds the 847 Pad.fR markers of the ``tool:`` row, and
+one extra deck holds 829 minimum-area markers, all inside the three lanes
+(M2.d 691, M3.d 134, M4.d 4, at most 0.144 um2)::
+
+    M2.d  lane 0: 255  lane 1: 232  lane 2: 204
+    M3.d  lane 0: 57   lane 1: 36   lane 2: 41
+
+Each marker is a short wire end of a lane route, such as a 0.20 by 0.57 um
+piece of Metal2 at (1966.46, 1958.31) in lane 1. In the lane's own GDS the
+same piece overlaps the Metal2 of a ``VIA_Via1_YY`` cell and meets the rule,
+and the lane's own sign-off passes ``drc`` with no marker. The layout that
+the command checks (``checked.gds``, which it builds from ``7_final.gds``
+and the lane GDS) holds no Via1 or Via2 shape inside the lanes: a 100 um
+window of lane 1 has 0 Via1 shapes there and 1,942 in ``7_final.gds``, while
+a window of the hub has 1,120 in both. So the markers come from via cells
+missing in the command's merged layout, and the cause inside the command was
+not found. They stand in a ``tool:`` row, and the lane's own ``drc`` pass
+stands in for them. Run chip-9's sign-off did not report them.
+
 What is open
 ------------
 
-- ``drc`` of this GDS and the verdict of the sign-off run. The ``record``
+- ``drc`` of this GDS and the verdict of the sign-off run, and the
+  minimum-area markers of the command's merged layout. The ``record``
   check will compare the figures with ``runs/signoff.csv``, whose chip rows
   are still run chip-9's.
 - The five slew pins, repaired by the electrical round of commit 3e1fc3c.

@@ -23,7 +23,9 @@ passes setup and hold in both modes at every corner (`slack`), LVS and IR
 drop, and fails `electrical` on five pins of three long crossbar nets
 over their slew limit, which the electrical round now repairs (commit
 3e1fc3c, not yet run). Its `drc` check had not finished when this was
-written. Flat timing with the lanes misses setup
+written. Its partial output holds the 847 Pad.fR markers of the kit's bond
+pads and 829 minimum-area markers inside the lanes, in a merged layout of
+the command's own that lacks the lanes' via cells (a `tool:` row). Flat timing with the lanes misses setup
 by 0.004 ns on one lane-to-bank path. No release has been made. Each miss
 stands in `signoff/pending` with its figure.
 
@@ -46,7 +48,7 @@ database unless the row names another run.
 | Cells | about 31,000 | 59,016 at synthesis with three lanes (lanes 3 x 6,853, top 38,457) | chip-14 |
 | Slew and capacitance | within the Liberty limits | lane within them; chip: 5 pins over their slew limit at slow, worst 2.669 ns against 2.507 ns (`electrical` fails) | chip-14 (lane), chip-15 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-15 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC not finished when recorded (chip-9: clean but for the 847 Pad.fR markers of the kit's bond pads, a `tool:` row) | chip-14 (lane), chip-15 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC not finished when recorded, partial output with the 847 Pad.fR markers and 829 minimum-area markers inside the lanes, both `tool:` rows (chip-9: clean but for the Pad.fR markers) | chip-14 (lane), chip-15 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-15 |
 | Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-15, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-15 |
