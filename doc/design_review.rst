@@ -80,9 +80,10 @@ named by their ``+test=`` argument.
      - A camera soft reset clears the FIFO write pointer while the read pointer
        is 11, and all later lines are shifted.
      - high
-     - A camera or core reset resets both pointers, and each side is released
-       in its clock domain. Words carry a line-start bit, and the core
-       discards words until one carries it.
+     - A core reset resets both pointers, and each side is released in its
+       clock domain. A camera reset clears only the capture side and leaves
+       the pointers. Words carry a line-start bit, and after a core reset the
+       core discards words until one carries it.
      - testbench ``resets``
    * - DR-9
      - With the free list empty, runs in two lanes take label 0, and unions
@@ -361,8 +362,9 @@ named by their ``+test=`` argument.
        reached the line while it waited for its run check. The gap went before
        that line, and its runs joined the next line's across the reset.
      - medium
-     - A camera reset that reaches a line waiting for its check drops it and
-       counts it, as it does for a line in transfer.
+     - A camera reset leaves a marker in the FIFO behind the words written
+       before it, and the gap goes with the marker. A line that came whole
+       before the reset is kept, and the gap follows it.
      - testbench ``resets``
    * - DR-32
      - ``desc_clk`` ran at the ``clk_core`` rate while ``rst_n`` was low,
@@ -381,3 +383,22 @@ named by their ``+test=`` argument.
      - Both directions are bounded by 8.70 ns.
      - ``make check-crossings`` (``check-crossings-bad`` feeds in the old
        bound)
+   * - DR-34
+     - Fourteen touching pairs give their top and bottom points while forty
+       one-line objects fill the descriptor queue. A JOIN waited in the
+       curvature unit for two free entries, the lanes' points were not
+       stalled, and one overflowed its two-entry queue, so a JOIN was lost
+       with ``desc_ready`` high.
+     - medium
+     - A lane's point waits in its event register while its queue in the
+       curvature unit is full. The wait is bounded by the split-line pacing.
+     - testbench ``curvepoints``
+   * - DR-35
+     - A camera reset reset the read pointer and discarded unread FIFO words,
+       line-start words included, and the partial first word of a line of 1
+       to 3 bytes, so those lines had no number and no count.
+     - medium
+     - The camera reset keeps the FIFO pointers and clears only the capture
+       side. A marker written after the reset counts a line whose first word
+       was cut and ends a line in progress at the core.
+     - testbench ``camreset``

@@ -186,7 +186,7 @@ u_regs_reset    clk_core      rst_n                           registers, core si
 u_core_reset    clk_core      rst_n, core_reset               lanes, crossbar, banks, engine, curvature
                                                               unit, descriptor queue, read side of the
                                                               camera FIFO
-u_cam_reset     cam_clk       rst_n, cam_reset, core_reset    camera capture, write side of the camera
+u_cam_reset     cam_clk       rst_n, core_reset               camera capture, write side of the camera
                                                               FIFO
 u_desc_reset    desc_clk_div  rst_n, desc_reset               east port
 ==============  ============  ==============================  ==========================================
@@ -226,8 +226,8 @@ loses and when it is released are given in :doc:`interface` (Resets).
 ==========  ===  ====================================  ========================================================
 Reset       Bit  Held in reset                         Ports
 ==========  ===  ====================================  ========================================================
-cam_reset   1    camera capture, both pointers of the  Camera bytes are ignored, and a line in progress is
-                 camera FIFO                           dropped and counted. Other ports are unchanged.
+cam_reset   1    camera capture                        Camera bytes are ignored, and a line in progress is
+                                                       dropped and counted. Other ports are unchanged.
 core_reset  2    lanes, crossbar, banks, engine,       ``status`` falls to 0 and camera bytes are ignored. The
                  curvature unit, descriptor queue,     east port takes no new descriptor and sends one that it
                  both sides of the camera FIFO         has begun to its end, because the port has a separate
@@ -411,15 +411,7 @@ with its figure in ``signoff/pending`` and in the README.
   a ``tool:`` row.
 * Size. The synthesis of commit df0238c gives the chip 57,778 cells against
   the first estimate of 31,000 (:doc:`plan`).
-* Camera reset of a short line. A line of 1 to 3 bytes that is cut by a
-  camera reset gets no line number and no count, because its word is written
-  to the FIFO only by the next line start. Line-start words still unread in
-  the FIFO when the reset reaches the core are discarded without a count.
 * Drop counts at core reset. DROP_LINES takes one count a cycle, and counts
   still waiting when a core reset comes are lost.
-* Points at a full descriptor queue. A JOIN that waits for queue room holds
-  the curvature unit, and points that arrive meanwhile are not stalled. Many
-  points in that time overflow the two-entry point queues, which CURVE_DROP
-  counts. No bench run shows it.
 * Process monitor. The monitor has no layout, and the chip GDS carries an
   empty cell in its place.

@@ -50,8 +50,7 @@ Valid bytes after the 384th and before the next line start are ignored. A line
 start before the 384th byte ends the line, which is then dropped and counted in
 ``DROP_LINES``. ``cam_valid`` may be low for any number of cycles inside a
 line. Line starts may come in consecutive cycles. Each gets a line number, and
-each line that is not kept is counted in ``DROP_LINES``, except a line of 1 to
-3 bytes cut by a camera reset (:doc:`integration`, Known misses).
+each line that is not kept is counted in ``DROP_LINES``.
 
 The chip does not stop the camera port. A line is dropped whole when, at its
 start, some lane has no free slot in its mask ring, when it has more than 432
@@ -209,11 +208,12 @@ Reset          Outcome
 rst_n          All domains and the register block are reset. The SPI shift
                register is cleared at once, and ``spi_cs_n`` must stay high for
                100 ns after ``rst_n`` rises.
-cam_reset      Capture and both pointers of the camera FIFO are held in reset.
-               Camera bytes are dropped, and a line in progress is dropped and
-               counted. After release the core discards FIFO words until one
-               carries a line start. A line that starts in the first ``cam_clk``
-               cycle after the release reaches the FIFO.
+cam_reset      The camera capture is held in reset and camera bytes are
+               dropped. A line whose 384 bytes came before the reset is handled
+               as usual. A line cut by the reset, however short, gets its line
+               number and is dropped and counted. No run joins across the
+               reset. A line that starts in the first ``cam_clk`` cycle after
+               the release is taken.
 core_reset     Lanes, crossbar, banks, engine, curvature unit, the descriptor
                queue and the read side of the FIFO are held in reset, and the
                write side of the camera FIFO with them. Open objects are lost without
@@ -342,7 +342,8 @@ CAND              8     10:0 label
 Columns in events are chip columns. A phase begins with ``row_start`` and ends
 when ``row_done`` is high. The engine may then raise ``row_cand``, after which
 the lane sends its CAND events and raises ``row_cand_done``. TOP and BOTTOM
-events are not stalled. During a phase, ``row_hold`` asks the lane to stop,
+events wait only while the curvature unit's two-entry queue for the lane is
+full. During a phase, ``row_hold`` asks the lane to stop,
 and ``row_held`` answers it. The lane raises ``row_held`` only when it offers
 no request and has no read outstanding, and ``req_valid`` stays 0 in each
 cycle in which ``row_held`` is 1. While ``req_valid`` is 0, ``req_op``,

@@ -727,8 +727,9 @@ lw_lane                    A run that touches more than three distinct roots may
                            and does nothing.
 lw_lane                    Each lane sends all four seam reports and a CAND for each
                            unmarked previous run, label 0 included. The engine skips label 0.
-lw_curve                   The points of each lane pass a 2-entry queue. A dropped point or
-                           event counts once in CURVE_DROP. A bottom point with no partner
+lw_curve                   The points of each lane pass a 2-entry queue, and a lane's point
+                           waits in its event register while that queue is full. A dropped
+                           neck or point counts once in CURVE_DROP. A bottom point with no partner
                            is discarded without counting.
 lw_curve                   A pair found while ``join_enable`` is 0 still frees its entry.
                            Steps coded none count as neither inward nor outward in the
@@ -740,17 +741,21 @@ lw_curve                   A split line is offered only while two entries are fr
                            the banks, and a neck that finds all four taken is dropped.
                            During a phase the banks take no request while fewer neck
                            registers are free than there are lanes.
-lw_cam_in                  A camera reset sets the gap flag, and an empty phase follows.
-                           Lines that arrive while the camera domain is in reset are not
-                           seen by the core and get no line number.
+lw_cam_in                  ``cam_reset`` reaches the capture registers through a two-stage
+                           synchronizer and clears them synchronously, and the FIFO
+                           pointers keep their values. After the reset the write side
+                           puts a marker in the FIFO, behind the words written before
+                           it. The marker ends a line in progress at the core, which is
+                           dropped and counted, counts a line whose first word the reset
+                           cut, and sets the gap flag, so an empty phase follows. Lines
+                           that arrive while the camera domain is in reset are not seen
+                           by the core and get no line number.
 lw_cam_in                  A line of 1 to 3 bytes still gets a line number and counts as
                            dropped. The kept-line queue to the engine holds 5 lines.
 lw_cam_in                  A line start ends a line in progress in the same core cycle.
                            Words that find the FIFO full are lost, and the next free
                            entry holds a marker with the number of line starts lost,
                            which the core adds to the line number and to DROP_LINES.
-                           A camera reset that reaches a line waiting for its run check
-                           drops the line and counts it.
 lw_fmt                     The descriptor queue holds 8 descriptors and the east port one
                            more. An OBJECT and a split line in the same cycle are both
                            taken while there is room. ``obj_room`` to the engine is high

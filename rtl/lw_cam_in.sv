@@ -1,6 +1,7 @@
 module lw_cam_in import lw_pkg::*; (
   input  logic             clk_cam,
   input  logic             rst_cam_n,      // capture and FIFO write side
+  input  logic             cam_reset,      // core domain, clears the capture side only
   input  logic             cam_valid,
   input  logic             cam_line_start,
   input  logic [7:0]       cam_data,
@@ -37,6 +38,7 @@ module lw_cam_in import lw_pkg::*; (
   } state_t;
 
   // camera input registers
+  logic       capture_reset;
   logic       cam_valid_q;
   logic       cam_line_start_q;
   logic [7:0] cam_data_q;
@@ -50,9 +52,13 @@ module lw_cam_in import lw_pkg::*; (
   logic        word_first;
   logic [23:0] word_partial;
 
-  // words lost at a full FIFO
+  // lines lost at a full FIFO or cut by a camera reset
   logic        lost;
   logic [7:0]  lost_starts;
+  logic        start_open;
+  logic        start_cut;
+  logic        reset_mark;
+  logic        marker_pending;
   logic [7:0]  marker_count;
   logic        marker_write;
   logic        word_write;
@@ -68,11 +74,8 @@ module lw_cam_in import lw_pkg::*; (
   logic [4:0]  read_gray;
   logic [4:0]  read_bin_next;
   logic [4:0]  write_gray_core;
-  logic [4:0]  write_gray_seen;
   logic        fifo_empty;
   logic [33:0] read_word;
-  logic        cam_up;
-  logic        cam_up_q;
 
   // distribution
   state_t      state;
@@ -112,12 +115,27 @@ module lw_cam_in import lw_pkg::*; (
   logic        queue_pop;
   logic        queue_full;
 
+  // camera reset
+  // CTRL.cam_reset clears the capture side synchronously. The FIFO pointers and the lost-line
+  // state are kept, so words written before the reset are still read in order, and a marker
+  // written after it numbers and counts a line that the reset cut.
+  lw_sync u_cam_reset_sync (
+    .clk   (clk_cam),
+    .rst_n (rst_cam_n),
+    .d     (cam_reset),
+    .q     (capture_reset)
+  );
+
   // input registers
   always_ff @(posedge clk_cam or negedge rst_cam_n) begin
     if (!rst_cam_n) begin
       cam_valid_q <= 1'b0;
       cam_line_start_q <= 1'b0;
       cam_data_q <= 8'h00;
+    end else if (capture_reset) begin
+      cam_valid_q <= 1'b0;
+      cam_line_start_q <= 1'b0;
+      cam_data_q <= cam_data;
     end else begin
       cam_valid_q <= cam_valid;
       cam_line_start_q <= cam_line_start;
@@ -128,19 +146,21 @@ module lw_cam_in import lw_pkg::*; (
   // word packing
   // bytes after the last one of a line are ignored, and so is everything before the first line start
   assign byte_position = cam_line_start_q ? 9'd0 : byte_count;
-  assign byte_take = cam_valid_q && (cam_line_start_q || byte_count != 9'(LINE_BYTES));
+  assign byte_take = cam_valid_q && !capture_reset && (cam_line_start_q || byte_count != 9'(LINE_BYTES));
   assign word_push = (byte_take && byte_position[1:0] == 2'd3) || word_flush;
   assign word_first = byte_position[8:2] == 7'd0;
   assign write_bin_next = write_bin + 5'd1;
 
   // a line start flushes an unfinished first word, so that even a line of one byte reaches the
   // core, is numbered and is dropped there
-  assign word_flush = cam_valid_q && cam_line_start_q && byte_count < 9'd4 && byte_count != 9'd0;
+  assign word_flush = byte_take && cam_line_start_q && byte_count < 9'd4 && byte_count != 9'd0;
 
   always_ff @(posedge clk_cam or negedge rst_cam_n) begin
     if (!rst_cam_n) begin
       byte_count <= 9'(LINE_BYTES);
       word_partial <= 24'h000000;
+    end else if (capture_reset) begin
+      byte_count <= 9'(LINE_BYTES);
     end else if (byte_take) begin
       byte_count <= byte_position + 9'd1;
       case (byte_position[1:0])
@@ -157,10 +177,14 @@ module lw_cam_in import lw_pkg::*; (
 
   // a word that finds the FIFO full is discarded, and the next free entry takes a marker with the
   // number of line starts lost, so that the core still numbers and counts those lines. a word
-  // pushed in the marker's cycle is counted as lost.
-  assign marker_write = lost && !fifo_full;
-  assign word_write = word_push && !fifo_full && !lost;
-  assign marker_count = lost_starts + 8'(word_push && word_first);
+  // pushed in the marker's cycle is counted as lost. a camera reset also leaves a marker, written
+  // after the reset, which counts a line whose first word the reset cut and ends any line in
+  // progress at the core.
+  assign start_cut = start_open && byte_count == 9'(LINE_BYTES);
+  assign marker_pending = lost || start_cut || reset_mark;
+  assign marker_write = marker_pending && !fifo_full && !capture_reset;
+  assign word_write = word_push && !fifo_full && !marker_pending;
+  assign marker_count = lost_starts + 8'(start_cut) + 8'(word_push && word_first);
 
   always_ff @(posedge clk_cam or negedge rst_cam_n) begin
     if (!rst_cam_n) begin
@@ -172,6 +196,26 @@ module lw_cam_in import lw_pkg::*; (
     end else if (word_push && fifo_full) begin
       lost <= 1'b1;
       lost_starts <= lost_starts + 8'(word_first);
+    end
+  end
+
+  // a line start stays open until its first word is pushed
+  always_ff @(posedge clk_cam or negedge rst_cam_n) begin
+    if (!rst_cam_n) begin
+      start_open <= 1'b0;
+      reset_mark <= 1'b0;
+    end else begin
+      if (byte_take && cam_line_start_q) begin
+        start_open <= 1'b1;
+      end else if ((word_push && word_first) || (marker_write && start_cut)) begin
+        start_open <= 1'b0;
+      end
+
+      if (capture_reset) begin
+        reset_mark <= 1'b1;
+      end else if (marker_write) begin
+        reset_mark <= 1'b0;
+      end
     end
   end
 
@@ -210,35 +254,18 @@ module lw_cam_in import lw_pkg::*; (
     );
   end
 
-  // the camera reset state crosses like the pointers, so a camera reset also clears the read side
-  lw_sync u_cam_up_sync (
-    .clk   (clk_core),
-    .rst_n (rst_n),
-    .d     (rst_cam_n),
-    .q     (cam_up)
-  );
-
   // FIFO read side
-  // the extra pointer stage lets cam_up fall before a write pointer that jumped at a camera
-  // reset can reach the empty compare
-  assign fifo_empty = read_gray == write_gray_seen;
-  assign readable = cam_up && !fifo_empty;
+  assign fifo_empty = read_gray == write_gray_core;
+  assign readable = !fifo_empty;
   assign read_word = fifo_word[read_bin[3:0]];
   assign read_bin_next = read_bin + 5'd1;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      write_gray_seen <= 5'd0;
       read_bin <= 5'd0;
       read_gray <= 5'd0;
-      cam_up_q <= 1'b0;
     end else begin
-      write_gray_seen <= write_gray_core;
-      cam_up_q <= cam_up;
-      if (!cam_up) begin
-        read_bin <= 5'd0;
-        read_gray <= 5'd0;
-      end else if (pop) begin
+      if (pop) begin
         read_bin <= read_bin_next;
         read_gray <= read_bin_next ^ (read_bin_next >> 1);
       end
@@ -259,11 +286,10 @@ module lw_cam_in import lw_pkg::*; (
   assign line_lost = pop && word_lost;
   assign line_keep = line_begin && begin_ok;
   assign line_refuse = line_begin && cfg_enable && !room_ok;
-  assign line_abort = (state == RECEIVE && readable && (word_start || word_lost))
-                    || ((state == RECEIVE || state == CHECK) && !cam_up);
+  assign line_abort = state == RECEIVE && readable && (word_start || word_lost);
   assign send = line_keep || (pop && state == RECEIVE && !word_start && !word_lost);
   assign last_word = lane_index == 2'(LANES - 1) && strip_word == 5'(STRIP_WORDS - 1);
-  assign decide = state == CHECK && delay == 3'd0 && cam_up;
+  assign decide = state == CHECK && delay == 3'd0;
   assign overfull = |mask_overfull;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -326,8 +352,7 @@ module lw_cam_in import lw_pkg::*; (
         end
       endcase
 
-      if ((line_begin && !line_keep) || line_abort || line_lost || (decide && overfull)
-          || (cam_up_q && !cam_up)) begin
+      if ((line_begin && !line_keep) || line_abort || line_lost || (decide && overfull)) begin
         gap <= 1'b1;
       end else if (decide) begin
         gap <= 1'b0;

@@ -65,6 +65,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   logic [24*LANES-1:0] lane_evt_data;
   logic [LANES-1:0]    lane_point;
   logic [LANES-1:0]    pt_valid;
+  logic [LANES-1:0]    pt_ready;
   logic [LANES-1:0]    seam_evt_valid;
   logic [LANES-1:0]    seam_evt_ready;
   logic [LANES-1:0]    lbl_valid;
@@ -166,10 +167,10 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .rst_sync_n  (rst_core_n)
   );
 
-  // the capture side also follows core_reset, so either soft reset clears both FIFO pointers
+  // the capture side also follows core_reset, so a core reset clears both FIFO pointers
   lw_reset_sync u_cam_reset (
     .clk         (clk_cam),
-    .rst_async_n (rst_n & ~cfg_cam_reset & ~cfg_core_reset),
+    .rst_async_n (rst_n & ~cfg_core_reset),
     .test_mode   (test_mode),
     .test_rst_n  (rst_n),
     .rst_sync_n  (rst_cam_n)
@@ -195,6 +196,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   lw_cam_in u_cam_in (
     .clk_cam        (clk_cam),
     .rst_cam_n      (rst_cam_n),
+    .cam_reset      (cfg_cam_reset),
     .cam_valid      (cam_valid),
     .cam_line_start (cam_line_start),
     .cam_data       (cam_data),
@@ -388,13 +390,13 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   );
   end
 
-  // points go to the curvature unit and are never stalled
+  // points go to the curvature unit, other events to the engine
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       lane_point[k] = (lane_evt_type[4*k +: 4] == EVT_TOP) || (lane_evt_type[4*k +: 4] == EVT_BOTTOM);
       pt_valid[k] = lane_evt_valid[k] & lane_point[k];
       seam_evt_valid[k] = lane_evt_valid[k] & ~lane_point[k];
-      lane_evt_ready[k] = lane_point[k] | seam_evt_ready[k];
+      lane_evt_ready[k] = lane_point[k] ? pt_ready[k] : seam_evt_ready[k];
     end
   end
 
@@ -575,6 +577,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .cfg_neck_enable (cfg_neck_enable),
     .cfg_join_enable (cfg_join_enable),
     .pt_valid        (pt_valid),
+    .pt_ready        (pt_ready),
     .pt_type         (lane_evt_type),
     .pt_data         (lane_evt_data),
     .edge_valid      (edge_valid),

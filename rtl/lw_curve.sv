@@ -3,7 +3,8 @@ module lw_curve import lw_pkg::*; (
   input  logic                rst_n,
   input  logic                cfg_neck_enable,
   input  logic                cfg_join_enable,
-  input  logic [LANES-1:0]    pt_valid,    // lane points, never stalled
+  input  logic [LANES-1:0]    pt_valid,    // lane points
+  output logic [LANES-1:0]    pt_ready,
   input  logic [4*LANES-1:0]  pt_type,     // EVT_TOP or EVT_BOTTOM, lane k at [4k+3:4k]
   input  logic [24*LANES-1:0] pt_data,     // evt_data layout
   input  logic [3:0]          edge_valid,  // from the banks, never stalled
@@ -85,7 +86,6 @@ module lw_curve import lw_pkg::*; (
 
   logic [LANES-1:0] point_pop;
   logic [LANES-1:0] point_waiting;
-  logic [LANES-1:0] point_drop;
   logic [23:0] point_head [LANES];
 
   logic [BANKS-1:0] neck_detected;
@@ -187,8 +187,8 @@ module lw_curve import lw_pkg::*; (
     logic push;
 
     assign is_point = pt_type[4*k +: 4] == EVT_TOP || pt_type[4*k +: 4] == EVT_BOTTOM;
-    assign push = pt_valid[k] && is_point && (count != 2'd2 || point_pop[k]);
-    assign point_drop[k] = pt_valid[k] && is_point && !push;
+    assign pt_ready[k] = count != 2'd2;
+    assign push = pt_valid[k] && is_point && pt_ready[k];
     assign point_waiting[k] = count != 2'd0;
     assign point_head[k] = slot[read_slot];
 
@@ -533,9 +533,6 @@ module lw_curve import lw_pkg::*; (
   // drop pulses
   always_comb begin
     drop_count = {3'd0, table_drop};
-    for (int k = 0; k < LANES; k++) begin
-      drop_count = drop_count + {3'd0, point_drop[k]};
-    end
     for (int b = 0; b < BANKS; b++) begin
       drop_count = drop_count + {3'd0, neck_drop[b]};
     end

@@ -36,7 +36,7 @@ module lw_lane (
   input  logic [127:0] rsp_data,
   // events: unions, seam reports and candidates to lw_seam; points to lw_curve
   output logic         evt_valid,
-  input  logic         evt_ready,     // always 1 for EVT_TOP and EVT_BOTTOM
+  input  logic         evt_ready,
   output logic [3:0]   evt_type,
   output logic [23:0]  evt_data,
   // free labels from lw_seam

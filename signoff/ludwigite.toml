@@ -93,8 +93,8 @@ reason = "the camera capture registers head the scan chains, and each lane's sca
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cam_in.read_gray", "u_core.u_cam_in.write_gray", "u_core.u_cam_in.read_bin[4]", "u_core.u_cam_in.write_bin[4]", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_cam_reset.stage[1]"]
-reason = "the camera FIFO's Gray pointers (synthesis merges the top bit of each binary count with its Gray count), the SPI request toggles and the camera side's reset state each cross through a two-stage lw_sync"
+from = ["u_core.u_cam_in.read_gray", "u_core.u_cam_in.write_gray", "u_core.u_cam_in.read_bin[4]", "u_core.u_cam_in.write_bin[4]", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_regs.cfg_cam_reset"]
+reason = "the camera FIFO's Gray pointers (synthesis merges the top bit of each binary count with its Gray count), the SPI request toggles and the camera reset bit, which clears the capture registers synchronously, each cross through a two-stage lw_sync"
 
 [[crossing]]
 scheme = "other"
@@ -105,7 +105,7 @@ reason = "the SPI frame and holding registers are cleared asynchronously by rst_
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_regs.cfg_cam_reset", "u_core.u_regs.cfg_core_reset"]
+from = ["rst_n", "u_core.u_regs.cfg_core_reset"]
 reason = "rst_n and the soft reset bits reach other domains only at the asynchronous resets of reset synchronizers, which release each domain on its own clock"
 
 [[crossing]]

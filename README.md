@@ -154,9 +154,8 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   multiplexed enables in the top.
 - The bench workload takes 277 cycles a line against the limit of 1,120. A
   run that continues an object costs the lane 11 cycles on that run.
-- Weaknesses found and not fixed: a short line cut by a camera reset, drop
-  counts waiting at a core reset, and points that arrive while a JOIN waits
-  for descriptor queue room (doc/integration.rst, Known misses).
+- Weakness found and not fixed: drop counts waiting at a core reset
+  (doc/integration.rst, Known misses).
 - The process monitor has no layout. The chip's GDS carries an empty cell in
   its place, kept free of fill below TopMetal1, which
   `make top-gds MONITOR_GDS=FILE` fills with the analog team's layout.
