@@ -31,11 +31,25 @@ print(f"read {in_def}: top cell {top.name}")
 # cell layouts
 # The cells that the DEF made from LEF views are emptied and then filled from
 # the kit's GDS, while the DEF's own vias stay.
+def_vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and cell.cell_index() not in def_vias:
         cell.clear()
 layout.read(os.path.join(cells, "gds", "sg13g2_stdcell.gds"))
 layout.read(os.path.join(memories, "gds", sram + ".gds"))
+
+# vias into the lane cell
+# The chip's sign-off keeps the lane cell's own shapes and drops its child cells,
+# so the DEF's via cells are streamed as shapes of the lane cell, where their
+# metal stays beside the wires.
+for layer in layout.layer_indexes():
+    shapes = pya.Shapes()
+    vias = top.begin_shapes_rec(layer)
+    vias.unselect_all_cells()
+    vias.select_cells(def_vias)
+    shapes.insert(vias)
+    top.shapes(layer).insert(shapes)
+layout.delete_cells(def_vias)
 
 # Only the lane's own tree is written, so the rest of the kit's libraries stays
 # out of the stream.
