@@ -392,7 +392,7 @@ named by their ``+test=`` argument.
      - medium
      - A lane's point waits in its event register while its queue in the
        curvature unit is full. The wait is bounded by the split-line pacing.
-     - testbench ``curvepoints``
+     - testbench ``splitrate`` (its point-row parts)
    * - DR-35
      - A camera reset reset the read pointer and discarded unread FIFO words,
        line-start words included, and the partial first word of a line of 1
@@ -401,4 +401,4 @@ named by their ``+test=`` argument.
      - The camera reset keeps the FIFO pointers and clears only the capture
        side. A marker written after the reset counts a line whose first word
        was cut and ends a line in progress at the core.
-     - testbench ``camreset``
+     - testbench ``resets`` (its last eleven parts)

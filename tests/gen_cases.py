@@ -14,6 +14,7 @@ import lw_model as lw  # noqa: E402
 
 LINE_NS = 10000
 CAM_NS = 10
+SPI_LAST_BIT_NS = 3150
 CORE_NS = 8.70
 RING_LINES = 5
 DESC_BURST = 7
@@ -1282,6 +1283,38 @@ def make_stall():
     return b
 
 
+def camreset_part(b, nbytes, after, set_at):
+    """Line A, then line B of nbytes that a camera reset cuts, then C, D and a blank line.
+
+    B starts after the given idle cycles past A's last byte. The 32nd bit of
+    the CTRL write that sets cam_reset comes set_at ns after the rising
+    cam_clk edge that samples B's first byte, and the write that clears it
+    follows at once.
+    """
+    epoch = part_start(b)
+    a = b.line([(50, 60), (300, 310)], trigger=True)
+    runs = [(300, 310)] if nbytes == 384 else [(0, 8 * nbytes - 1)]
+    b.line(runs, nbytes=nbytes, fate="reset", after=after)
+
+    # a triggered line is set up 1 ns after a falling cam_clk edge, so the edge that samples
+    # its first byte comes 4 ns after the slot starts
+    sampled = 4 + (384 + after) * CAM_NS
+    b.wait_slot(a, sampled + set_at - SPI_LAST_BIT_NS)
+    b.write(CTRL, CTRL_RESET | CTRL_CAM_RESET)
+    b.trigger(CAM_WRITE_KEPT, FROM_WRITE)
+    b.write(CTRL, CTRL_RESET)
+
+    # no run joins across the reset
+    b.line([(300, 320)], trigger=True)
+    b.line([(700, 710)])
+    b.blank(1)
+    tail(b)
+    part_end(b)
+    build_expected(b, epoch)
+    counter_checks(b)
+    b.check(STATUS, 0x0001)
+
+
 def make_resets():
     b = Bench("resets", seed=16)
     canvas = Canvas(130)
@@ -1359,14 +1392,16 @@ def make_resets():
     b.check(STATUS, 0x0001)
 
     # design review DR-31, camera resets one to seven cycles after a line's last byte
-    # the last bit of the CTRL write comes this many ns after the line's start, near its byte 381
+    # the last bit of the CTRL write comes this many ns after the line's start, from 1.5 cycles
+    # before the edge that samples its last byte to 3.5 cycles after it. the reset acts at least
+    # three clk_core periods after that bit, so the line is whole and is kept, with a gap after it.
     epoch = part_start(b)
     b.line([], trigger=True)
     waiting = []
     for wait in range(670, 730, 10):
         b.blank(1)
         b.line([(50, 60), (300, 310)])
-        second = b.line([(300, 310)], fate="reset")
+        second = b.line([(300, 310)])
         waiting.append(second)
         b.wait_slot(second, wait)
         b.write(CTRL, CTRL_RESET | CTRL_CAM_RESET)
@@ -1376,33 +1411,31 @@ def make_resets():
         b.line([(700, 710)])
         b.blank(1)
     tail(b)
-    b.finish_program()
-    build_expected(b, epoch)
+    part_end(b)
 
-    # the line may also be kept, with the gap after it
+    # gaps after the whole lines
     model = lw.Model()
     for index, number, slot in epoch_entries(b, epoch):
         model.line(slot["runs"], number)
         if index in waiting:
             model.drop(counted=False)
     model.finish()
-    part = [e for e in b.expected if e["epoch"] == epoch]
-    dropped = [e["data"] for e in part]
-    alternative = [d.data() for d in model.descriptors]
-    for e in part:
-        if e["data"] not in alternative:
-            e["flags"] |= MAY_MISS
     for d in model.descriptors:
-        if d.data() not in dropped:
-            b.expected.append(dict(epoch=epoch, flags=MAY_MISS, data=d.data(), line=d.line,
-                                   key=d.key_line(), descriptor=d))
-    for key, value in model.counters.items():
-        if key in b.totals:
-            low, high = b.totals[key]
-            b.totals[key] = [min(low, value), max(high, value)]
+        b.expected.append(dict(epoch=epoch, flags=0, data=d.data(), line=d.line,
+                               key=d.key_line(), descriptor=d))
+    b.totals = {key: [value, value] for key, value in model.counters.items()}
     counter_checks(b)
-    b.check_bits(STATUS, 0, 0x0001)
-    b.timeout_us = 5000
+    b.check(STATUS, 0)
+
+    # design review DR-35, a line cut after its first word, the reset written at its 6th to 8th byte
+    for byte in (6, 7, 8):
+        for offset in (-3, 2):
+            camreset_part(b, 384, 0, CAM_NS * (byte - 1) + offset)
+
+    # lines of one to three bytes with no line start after them
+    for nbytes, delay in ((1, 500), (1, 2500), (2, 1500), (3, 500), (3, 2500)):
+        camreset_part(b, nbytes, 20, delay)
+    b.timeout_us = 7000
     return b
 
 
@@ -1811,9 +1844,41 @@ def make_flushhang():
     return b
 
 
+def pair_columns(width=15, margin=20):
+    """Left columns of 14 grain pairs spread over the line, each moved clear of the seams."""
+    columns = []
+    for x in (20, 235, 450, 665, 880, 1095, 1310, 1526, 1741, 1956, 2171, 2386, 2601, 2816):
+        for seam in range(lw.STRIP, lw.LINE_PIXELS, lw.STRIP):
+            if x - margin < seam < x + width + margin:
+                x = seam - width - margin
+        columns.append(x)
+    return columns
+
+
+def point_rows(columns, specks):
+    """Grain pairs joined for three rows, so that each gives a top and a bottom point.
+
+    The top points come on row 1 and the bottom points on row 4, both at the
+    pair's column plus 7. With specks, one-pixel-high objects on row 2 retire
+    at the settle of row 3 and fill the descriptor queue as the bottom points
+    arrive.
+    """
+    rows = [[] for _ in range(7)]
+    for x in columns:
+        split = [(x, x + 4), (x + 10, x + 14)]
+        for row in (0, 4, 5):
+            rows[row] += split
+        for row in (1, 2, 3):
+            rows[row].append((x, x + 14))
+    if specks:
+        for first, count in ((42, 16), (257, 16), (472, 8)):
+            rows[2] += [(first + 12 * j, first + 12 * j + 2) for j in range(count)]
+    return [lw.merge_intervals(r) for r in rows]
+
+
 def make_splitrate():
     b = Bench("splitrate", seed=22)
-    b.allowed_warnings = ["new objects in one strip"]
+    b.allowed_warnings = ["new objects in one strip", "point table holds"]
     start(b)
 
     # necks of 24 objects found on one row, and the objects ending together
@@ -1829,7 +1894,7 @@ def make_splitrate():
     b.lines(rows[1:])
     b.bursts = {5, len(rows) - 1}
     tail(b)
-    b.finish_program()
+    part_end(b)
     build_expected(b)
     kinds = [e["data"][0] for e in b.expected]
     if kinds.count(lw.NECK) != count or kinds.count(lw.OBJECT) != count:
@@ -1838,7 +1903,36 @@ def make_splitrate():
     b.op(OP_DROP_CHECK)
     counter_checks(b)
     b.check(STATUS, 0)
-    b.timeout_us = 1000
+
+    # design review DR-34, bottom points while retirement fills the descriptor queue,
+    # and with four lanes once more without the specks
+    b.bursts = {3, 4, 6}
+    columns = pair_columns()
+    parts = [True, False] if lw.LANES > 3 else [True]
+    for specks in parts:
+        epoch = part_start(b)
+        rows = point_rows(columns, specks)
+        b.line(rows[0], trigger=True)
+        for runs in rows[1:]:
+            b.line(runs, after=40)
+        tail(b)
+        part_end(b)
+        build_expected(b, epoch)
+
+        joins = sorted(e["descriptor"].fields for e in b.expected
+                       if e["epoch"] == epoch and e["data"][0] == lw.JOIN)
+        objects = sum(1 for e in b.expected if e["epoch"] == epoch and e["data"][0] == lw.OBJECT)
+        wanted = [(1, x + 7, 4, x + 7) for x in columns]
+        t = b.totals
+        if (joins != wanted or objects != len(columns) + (40 if specks else 0)
+                or t["curve_drop"] != [0, 0] or t["desc_drop"] != [0, 0]):
+            raise SystemExit("splitrate: the point rows give %d JOIN, %d OBJECT, CURVE_DROP %s and DESC_DROP %s"
+                             % (len(joins), objects, t["curve_drop"], t["desc_drop"]))
+        counter_checks(b, skip=("curve_drop", "desc_drop"))
+        b.check(CURVE_DROP, 0)
+        b.check(DESC_DROP, 0)
+        b.check(STATUS, 0)
+    b.timeout_us = 2000
     return b
 
 
