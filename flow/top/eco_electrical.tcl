@@ -253,6 +253,8 @@ dict for {name inst} $weak_buffers {
     puts "eco: $name sg13g2_buf_1 to sg13g2_buf_4"
 }
 puts "eco: [dict size $weak_buffers] buf_1 on near paths upsized"
+estimate_parasitics -placement
+read_scaled_spefs $out/${stage}_nominal.spef
 
 # hold on the flat chip
 # The chip's tree drives the lanes' clock pins, whose load in the lanes'
