@@ -39,9 +39,8 @@ layout.read(os.path.join(cells, "gds", "sg13g2_stdcell.gds"))
 layout.read(os.path.join(memories, "gds", sram + ".gds"))
 
 # vias into the lane cell
-# The chip's sign-off keeps the lane cell's own shapes and drops its child cells,
-# so the DEF's via cells are streamed as shapes of the lane cell, where their
-# metal stays beside the wires.
+# The DEF's via cells are streamed as shapes of the lane cell, so the lane
+# brings no via cell whose name could meet another where its stream is merged.
 for layer in layout.layer_indexes():
     shapes = pya.Shapes()
     vias = top.begin_shapes_rec(layer)
