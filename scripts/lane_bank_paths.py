@@ -230,8 +230,10 @@ def main():
         if found is None:
             errors.append(f"no {label} path in the chip")
             continue
+        # a chip port meets its pad cell's pad pin with no wire, so its net has no parasitics
         for pin in unannotated.intersection(path_pins(design)):
-            errors.append(f"worst {label} path driver {pin} has no parasitics")
+            if "/" in pin:
+                errors.append(f"worst {label} path driver {pin} has no parasitics")
         report(f"{label:5} slack {found['slack']:.3f} ns ({found['check']} check)")
         report(f"      start {found['start']}")
         report(f"      end   {found['end']}")
