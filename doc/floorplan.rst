@@ -6,9 +6,9 @@ macros stand in a pinwheel along the core edges with their pins towards the
 centre, and the three lanes, 651.84 um square, stand in three corners of the
 interior. How the outlines were derived is in :doc:`plan`, and the pad order
 is in :doc:`pads`. The picture and the figures below come from the final
-database of run chip-15 (``runs/chip-15.rst``), which builds the present RTL.
+database of run chip-16 (``runs/chip-16.rst``), which builds the present RTL.
 
-.. image:: ../runs/images/chip-15_final.png
+.. image:: ../runs/images/chip-16_final.png
    :width: 500
 
 Macros, channels, grid and pins
@@ -61,7 +61,7 @@ corner. The routed length counts the whole wire of each net, branches to
 other loads included.
 
 The figures come from ``make floorplan-paths`` (``scripts/lane_bank_paths.py``)
-on ``7_final.odb`` of run chip-15, with the routes extracted by OpenRCX with
+on ``7_final.odb`` of run chip-16, with the routes extracted by OpenRCX with
 sign-off's cut resistances and the capacitance scaled by 1.12 for the slow
 corner, as the flow scales it. The lanes are timed through their timing
 views, without the flat corrections that the change rounds apply at the lane
@@ -72,32 +72,33 @@ Lane, bank  Request   Response  Request   Response  Request    Response
             (um)      (um)      routed    routed    slack      slack
                                 (um)      (um)      (ns)       (ns)
 ==========  ========  ========  ========  ========  =========  =========
-0, 0        1,553     2,115     1,364     2,277     1.062      0.659
-0, 1        2,180     2,744     1,345     2,374     0.734      1.165
-0, 2        2,809     3,105     2,440     3,347     0.306      1.414
-0, 3        2,089     1,438     1,923     2,071     0.162      1.945
-1, 0        1,914     2,744     2,287     2,337     1.345      1.034
-1, 1        1,819     1,437     1,284     2,202     0.809      1.383
-1, 2        2,449     2,476     2,037     3,506     0.667      1.089
-1, 3        2,449     2,745     2,114     1,832     0.411      1.733
-2, 0        2,809     3,105     3,733     2,541     0.335      0.531
-2, 1        2,449     1,798     2,483     2,450     0.428      0.994
-2, 2        1,553     2,115     2,325     3,407     0.553      1.302
-2, 3        2,540     2,836     3,246     2,047     0.040      2.220
+0, 0        1,553     2,115     3,349     2,391     0.916      2.025
+0, 1        2,180     2,744     2,902     1,560     0.609      2.612
+0, 2        2,809     3,105     2,686     2,204     1.024      1.613
+0, 3        2,089     1,438     1,996     2,021     0.346      2.093
+1, 0        1,914     2,744     3,384     1,957     1.310      1.951
+1, 1        1,819     1,437     3,024     1,576     0.549      2.038
+1, 2        2,449     2,476     2,442     2,131     1.246      1.740
+1, 3        2,449     2,745     2,088     1,721     0.449      1.596
+2, 0        2,809     3,105     4,251     2,115     0.571      1.728
+2, 1        2,449     1,798     3,654     1,774     0.659      2.430
+2, 2        1,553     2,115     3,339     2,320     1.169      1.738
+2, 3        2,540     2,836     2,810     1,797     0.358      2.184
 ==========  ========  ========  ========  ========  =========  =========
 
-Every pair meets setup. The tightest, lane 2 to bank 3 (0.040 ns), is also
-the worst path of the whole chip in func at the slow corner. It ends at
-the enable of bank 3's clock gate, which a lane request opens for the
-next cycle. The worst hold path in func at the slow corner has +0.123 ns,
-on a bank 3 input register to its record macro. Hold is repaired at the
-fast corner, where the final database timed flat with the lanes has
-+0.051 ns (``make flat-timing``).
+Every pair meets setup. The tightest are the requests into bank 3 on the
+west column, from lane 0 (0.346 ns) and lane 2 (0.358 ns). The worst path
+of the whole chip in func at the slow corner is not a lane-to-bank path but
+the east port's ``desc_ready`` into the formatter's shift register
+(+0.064 ns). The worst hold path in func at the slow corner has +0.175 ns,
+on a bank 3 input register to its edge macro. Hold is repaired at the fast
+corner, where the final database timed flat with the lanes has +0.039 ns
+(``make flat-timing``).
 
 The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to
 the far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
 response by distance, against the 2.0 mm first estimated, because any
 pinwheel puts the far end of one bank in the corner opposite a lane. The
-longest routed net at a lane's pins is ``lane_req_payload[270]`` of lane 2,
-1,056 um. An earlier version of this table (run chip-9) was timed without
+longest routed net at a lane's pins is ``lane_req_payload[280]`` of lane 2,
+1,159 um. An earlier version of this table (run chip-9) was timed without
 the extraction and gave 4.1 ns or more of slack (DR-28).

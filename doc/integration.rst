@@ -279,17 +279,17 @@ Chain  Scan in       Scan out       Flip-flops  Contents
 =====  ============  =============  ==========  ====================================
 0      cam_data[0]   desc_data[0]   1,309       72 of the top, lane 0's 1,237
 1      cam_data[1]   desc_data[1]   1,309       72 of the top, lane 1's 1,237
-2      cam_data[2]   desc_data[2]   1,309       72 of the top, lane 2's 1,237
-3      cam_data[3]   desc_data[3]   1,309       top
-4      cam_data[4]   desc_data[4]   1,309       top
+2      cam_data[2]   desc_data[2]   1,308       71 of the top, lane 2's 1,237
+3      cam_data[3]   desc_data[3]   1,308       top
+4      cam_data[4]   desc_data[4]   1,308       top
 5      cam_data[5]   desc_data[5]   1,309       top
 6      cam_data[6]   desc_data[6]   1,308       top
 7      cam_data[7]   desc_data[7]   1,308       top
 =====  ============  =============  ==========  ====================================
 
-The lengths were measured in run chip-15, where ``make scanshift-chip``
+The lengths were measured in run chip-16, where ``make scanshift-chip``
 shifted eight chains of 1,309 and 1,308 flip-flops bit for bit through the
-final netlist. The 10,470 flip-flops are those of the synthesized chip (6,759
+final netlist. The 10,466 flip-flops are those of the synthesized chip (6,755
 in the top and 1,237 in each lane). A full load of the longest chain takes
 1,309 shift cycles, 52.4 us at 25 MHz.
 
@@ -384,31 +384,35 @@ Known misses
 ------------
 
 The chip is not signed off. The sign-off figures above are those of run
-chip-9. Runs chip-14 and chip-15 built both levels of the present RTL to a
-sealed, filled GDS (``runs/chip-14.rst``, ``runs/chip-15.rst``), and the
-second record gives its sign-off as far as it went. Each open item stands
-with its figure in ``signoff/pending`` and in the README.
+chip-9. Run chip-16 built both levels of the present RTL to a sealed, filled
+GDS (``runs/chip-16.rst``), and its record gives its sign-off as far as it
+went. Each open item stands with its figure in ``signoff/pending`` and in the
+README.
 
 * Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
   mutants against a bar of 26, and the survivors changed no lane port in the
   runs and traces made of them.
+* Chip mutants (``ludwigite:mutants:all``). The chip testbench catches 25
+  of the 30 mutants that the command draws for the present RTL, against a bar
+  of 26. One survivor acts only between a row's last ``row_done`` and its
+  settle and gave the same ports in 1,130 paired runs, one needs 65,536 kept
+  lines, and three change no port by a reading of the RTL.
 * Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
   mutants, the ``levels`` check of the chip stays open.
-* Clock skew (``clock_skew``). On the final database of run chip-15 the
-  clock slew is at most 90 ps at the typical corner (limit 150 ps). At the
-  slow corner in func one register file register stands up to +0.419 ns
-  from the mean of each lane port group (limit 0.300 ns). The groups are held
-  at the typical and fast corners, and so is the pad group in shift.
-* Slew (``ludwigite:electrical:slew/*``). On the final database of run
-  chip-15 three crossbar nets at lane 1's hub corner are over their slew
-  limit at the slow corner (2.669 ns against 2.507 ns), which the electrical
-  round repairs from commit 3e1fc3c on.
-* Flat timing (``flat_timing``). Timed flat with the lanes, lane 2's request
-  into bank 3's clock gate enable misses setup by 0.004 ns at the slow
-  corner (run chip-15).
+* Clock skew (``clock_skew``). On the final database of run chip-16 the
+  clock slew is at most 85 ps at the typical corner (limit 150 ps). At the
+  slow corner in func 8 to 11 registers of each lane port group, bank 3's
+  ``modify_label`` among them, stand up to +0.335 ns from the group's mean
+  (limit 0.300 ns), and in shift the pad group's ``desc_data[7]`` register
+  stands +0.811 ns from its mean (limit 0.800 ns). The groups are held at the
+  typical and fast corners.
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.
+* Minimum area in the lanes (``ludwigite:drc:rule/M2.d`` and others). The
+  layout that sign-off merges for its DRC holds no Via1 or Via2 inside the
+  lanes, and short wire ends there break M2.d, M3.d and M4.d. The lane's own
+  GDS passes DRC. The markers stand as ``tool:`` rows.
 * Size. The synthesis of commit df0238c gives the chip 57,778 cells against
   the first estimate of 31,000 (:doc:`plan`).
 * Drop counts at core reset. DROP_LINES takes one count a cycle, and counts

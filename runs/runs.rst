@@ -289,3 +289,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 after every round but 7_4 (5 shorts at lane 1's corner, cleared by 7_final)
      - 866,086 (final, without fill and decap)
+   * - chip-16
+     - ccb63ba (RTL, to 7_4), d7d141e (electrical round)
+     - ludwigite, ``LANES`` 3
+     - the present RTL from synthesis through the route, every change round and the electrical round to 7_final, GDS with seal ring and fill, own checks, sign-off (see the record)
+     - +0.064 (7_final, own timing); sign-off ``slack`` passes; flat +0.064
+     - 0 (7_final)
+     - +0.175 (7_final); +0.039 (flat, fast)
+     - 0
+     - 0 after the route and after every round
+     - 863,803 (final, without fill and decap)

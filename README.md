@@ -12,49 +12,48 @@ lanes come nearer the planned 31,000 cells than four (run lanes-3).
 
 <img src="doc/images/ludwigite_final.png" width="320" alt="routed chip">
 
-The design is **not signed off**. Run chip-14 builds the present RTL, with
-the fixes of DR-13, DR-24 and DR-29 to DR-33 (`doc/design_review.rst`), from
-an empty build folder to the detailed route, and run chip-15 takes that
-routed chip through every change round to a sealed, filled GDS
-(`runs/chip-15.rst`). The lane gives SIGNOFF OPEN, with only its mutant bar
+The design is **not signed off**. Run chip-16 builds the present RTL, with
+the fixes of DR-13, DR-24 and DR-29 to DR-35 (`doc/design_review.rst`), from
+synthesis to a sealed, filled GDS with 0 markers after every routing stage
+(`runs/chip-16.rst`). The lane gives SIGNOFF OPEN, with only its mutant bar
 open: 25 of 30 against 26, counted by the lane's own bench, which is its main
 bench and the one a release counts. On the chip's final database sign-off
-passes setup and hold in both modes at every corner (`slack`), LVS and IR
-drop, and fails `electrical` on five pins of three long crossbar nets
-over their slew limit, which the electrical round now repairs (commit
-3e1fc3c, not yet run). Its `drc` check had not finished when this was
-written. Its partial output holds the 847 Pad.fR markers of the kit's bond
-pads and 829 minimum-area markers inside the lanes, in a merged layout of
-the command's own that lacks the lanes' via cells (a `tool:` row). Flat timing with the lanes misses setup
-by 0.004 ns on one lane-to-bank path. No release has been made. Each miss
-stands in `signoff/pending` with its figure.
+passes setup and hold in both modes at every corner (`slack`), `electrical`,
+IR drop, routing and the gate-level bench. The chip bench catches 25 of the
+30 mutants drawn for the present RTL against 26, and the chip's `drc` counts
+the 847 Pad.fR markers of the kit's bond pads and minimum-area markers
+inside the lanes of a merged layout of the command's own that lacks the
+lanes' vias (both `tool:` rows). Timed flat with the lanes the chip meets
+setup and hold, and clock skew at the slow corner misses its budget by up to
+0.035 ns. No release has been made. Each miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
-Lane figures are from run chip-14, the lane's flow and full sign-off of the
-present RTL from an empty build folder, whose sign-off run chip-15 repeated
-with the same result. Chip figures are from run chip-15 on its final
-database unless the row names another run.
+Lane figures are from run chip-14, the lane's flow and full sign-off from an
+empty build folder, whose sign-off run chip-16 repeated with the same result
+on the present RTL. Chip figures are from run chip-16 on its final database
+unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.269 ns; chip: sign-off `slack` passes in func and shift at every corner, +0.040 ns on the flow's own timing | chip-14 (lane), chip-15 |
-| Hold | no negative slack at slow and fast | lane +0.078 ns; chip: sign-off `slack` passes, +0.123 ns at slow on the flow's own timing | chip-14 (lane), chip-15 |
-| Flat timing across the levels | no negative slack | func setup -0.004 ns at slow on one endpoint (lane 2 into bank 3's clock gate enable); func and shift hold +0.051 ns at fast; shift setup +10.935 ns | chip-15, `make flat-timing` |
-| Clock skew at port registers | within the lane's budget | clock slew at most 90 ps at typical (limit 150 ps); at slow in func each lane's port group has one register up to +0.419 ns from its mean (limit 0.300 ns), held at typical and fast; in shift the pad group is held, +0.775 ns against 0.800 ns | chip-15, `make clock-skew` |
-| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-14, sign-off `bench` |
-| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-15 |
-| Utilization | 50% | 55.0% placed, counted flat with the lanes' cells (window 45 to 55%) | chip-14, `make check-floorplan` |
-| Cells | about 31,000 | 59,016 at synthesis with three lanes (lanes 3 x 6,853, top 38,457) | chip-14 |
-| Slew and capacitance | within the Liberty limits | lane within them; chip: 5 pins over their slew limit at slow, worst 2.669 ns against 2.507 ns (`electrical` fails) | chip-14 (lane), chip-15 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-15 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip DRC not finished when recorded, partial output with the 847 Pad.fR markers and 829 minimum-area markers inside the lanes, both `tool:` rows (chip-9: clean but for the Pad.fR markers) | chip-14 (lane), chip-15 |
-| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-15 |
-| Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-15, `make scanshift-chip` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-15 |
-| Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.070 ns | chip-14, `reports/4_place_summary.txt` |
-| Routing of the change rounds | no markers | 0 markers on the final database; the last setup round ended at its pass limit with 5 shorts at lane 1's hub corner, which the electrical round's route cleared | chip-15 |
-| Chip sign-off | SIGNOFF PASS | 26 groups pass, among them `slack`, `lvs`, `ir`, `routing`, `mutants` and `gatesim`; `electrical` fails on slew; `drc` not finished when recorded; `levels` open while the lane is OPEN | chip-15 |
+| Core clock, setup | 8.70 ns at slow with 5% OCV, extracted | lane +0.269 ns; chip: sign-off `slack` passes in func and shift at every corner, +0.064 ns on the flow's own timing | chip-14 (lane), chip-16 |
+| Hold | no negative slack at slow and fast | lane +0.078 ns; chip: sign-off `slack` passes, +0.175 ns at slow on the flow's own timing | chip-14 (lane), chip-16 |
+| Flat timing across the levels | no negative slack | func setup +0.064 ns at slow; hold +0.039 ns at fast in func and shift; shift setup +10.564 ns | chip-16, `make flat-timing` |
+| Clock skew at port registers | within the lane's budget | clock slew at most 85 ps at typical (limit 150 ps); at slow in func 8 to 11 registers of each lane's port group up to +0.335 ns from its mean (limit 0.300 ns), held at typical and fast; in shift one pad group register +0.811 ns against 0.800 ns | chip-16, `make clock-skew` |
+| Line time | at most 864 cycles a line on sorter images (1,120 with three lanes) | 277 cycles (bench workload) | chip-16, sign-off `bench` |
+| Bank latency | at most 6 cycles, farthest bank included | 4 cycles for every pair on the RTL and on the final netlist | `make latency`, `make latency-chip`, chip-16 |
+| Utilization | 50% | 54.9% placed, counted flat with the lanes' cells (window 45 to 55%) | chip-16, `make check-floorplan` |
+| Cells | about 31,000 | 59,323 at synthesis with three lanes (lanes 3 x 6,853, top 38,764) | chip-16 |
+| Slew and capacitance | within the Liberty limits | lane and chip within them (`electrical` passes) | chip-14 (lane), chip-16 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-16 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip: see `runs/chip-16.rst` for how far its `drc` and `lvs` went; `drc` counts the Pad.fR markers and the minimum-area markers of the command's merged layout, both `tool:` rows (chip-9: clean but for the Pad.fR markers) | chip-16 (lane again), chip-16 |
+| Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-16 |
+| Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-16, `make scanshift-chip` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-16 |
+| Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.117 ns | chip-14 (lane), chip-16, `reports/4_place_summary.txt` |
+| Routing of the change rounds | no markers | 0 markers after the route and after every change round | chip-16 |
+| Chip sign-off | SIGNOFF PASS | not signed off: `slack`, `electrical`, `ir`, `routing`, `gatesim` and the other early groups pass; `mutants` 25 of 30 (bar 26); `drc` with `tool:` rows; `levels` open while the lane is OPEN | chip-16 |
 
 ## Layout of the repository
 
@@ -129,27 +128,27 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   bench, which a release counts. The five survivors change no lane port in
   any run or trace (reasons in `signoff/pending`), and while the lane's run is
   OPEN the chip's `levels` check stays open.
-- Slew on three crossbar nets (chip-15). Three `nand2_1` at lane 1's hub
-  corner drive lane 0's input buffers about 1 mm away, and the change rounds
-  give the corner cells back their size. The electrical round upsizes such
-  drivers since commit 3e1fc3c, which also corrects a comment in
-  `flow/top/eco.tcl`, so the next run repeats every change round.
-- Flat timing misses by 0.004 ns on lane 2's request into bank 3's clock
-  gate enable, which the lanes' timing views give +0.040 ns.
-- Clock skew. Each lane's port group at the slow corner in func has one
-  register, `u_core/u_regs/label_overflow[2]`, up to 0.419 ns from the
-  group's mean against 0.300 ns. The groups are held at the typical and fast
-  corners, and the shift pad group is held since chip-13's clock tree.
+- Chip mutants. The chip bench catches 25 of the 30 mutants that the
+  command draws for the present RTL, against a bar of 26. One survivor acts
+  only between a row's last `row_done` and its settle and gave the same
+  ports in 1,130 paired runs, one needs 65,536 kept lines, and three change
+  no port by a reading of the RTL (`signoff/pending`).
+- Clock skew (chip-16). At the slow corner in func 8 to 11 registers of each
+  lane's port group, bank 3's `modify_label` the worst, stand up to
+  0.335 ns from the group's mean against 0.300 ns, and in shift one pad
+  group register stands 0.811 ns from its mean against 0.800 ns. The groups
+  are held at the typical and fast corners.
 - The change rounds route only with the cells at the lanes' hub corners given
-  back their size, and the last setup round of chip-15 still stopped at its
-  pass limit with 5 shorts at lane 1's corner, cleared by the electrical
-  round. Setup repair in the rounds runs without buffer removal, since it
-  stopped chip-13's first round with GRT-0703 in the global router.
-- The placed chip counts 55.0% flat against the floorplan check's upper
-  bound of 55%, with neighbouring tie cells sharing a net (chip-14). Any
+  back their size. Setup repair in the rounds runs without buffer removal,
+  since it stopped chip-13's first round with GRT-0703 in the global router.
+- The placed chip counts 54.9% flat against the floorplan check's upper
+  bound of 55%, with neighbouring tie cells sharing a net (chip-16). Any
   further growth of the top fails the check.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
+- Sign-off's DRC merges a layout with no Via1 or Via2 inside the lanes and
+  counts minimum-area markers on the lanes' short wire ends (`tool:` rows).
+  The lane's own GDS passes DRC.
 - The chip is nearly twice the planned cell count, mostly flip-flops with
   multiplexed enables in the top.
 - The bench workload takes 277 cycles a line against the limit of 1,120. A
