@@ -42,8 +42,8 @@ Level      Limit  Measured                             Source
 =========  =====  ===================================  ==========================================
 lane       1%     VDD 0.025% (0.296 mV),               lane sign-off of run chip-11, check ``ir``
                   VSS 0.016% (0.19 mV)
-chip top   2%     within the limit, figure not         sign-off of run chip-9, check ``ir``
-                  recorded
+chip top   2%     VDD 1.62% (19.4 mV),                 sign-off of run chip-16, check ``ir``
+                  VSS 0.53% (6.33 mV)
 =========  =====  ===================================  ==========================================
 
 The lane figure is static, with ideal supplies at the TopMetal1 supply pins
