@@ -135,6 +135,25 @@ record goes::
     PASS  gatesim      24 of 24 items passed, 358 s
     PASS  power        5 of 5 items passed, 510 s
     PASS  routing      6 of 6 items passed, 561 s
+    PASS  ir           2 of 2 items passed, 617 s
+    PASS  rtl          7 of 7 items passed, 825 s
+    OPEN  mutants      1 of 2 items passed, 1056 s
+    PASS  lvs          21 of 21 items passed, 1244 s
+
+Static IR drop is 1.62% on VDD (19.4 mV) and 0.53% on VSS (6.33 mV),
+within the top's 2%. ``mutants`` is OPEN on its pending row: the chip bench
+catches 25 of the 30 mutants drawn for this RTL, as in CI at commit
+41d5a98.
+
+Every deck of ``drc`` but the density deck had written its markers when this
+record was written::
+
+    back    Pad.fR_M2 508, Pad.fR_M3 60, Pad.fR_M4 60, Pad.fR_M5 60, Pad.fR_TM1 60, Pad.fR_TM2 99
+    extra5  M2.d 690, M3.d 131, M4.d 4
+    front, wells, extra0 to extra4: no marker
+
+The Pad.fR markers are the 847 of the ``tool:`` row, and the minimum-area
+markers lie inside the lanes as in chip-15 (829 there).
 
 A probe of ``drc`` in a folder of its own (``--only drc``, stopped after the
 merge) found the merged layout (``checked.gds``) still without Via1 or Via2
@@ -146,8 +165,8 @@ the command's merged layout, and the minimum-area rows stay ``tool:`` rows.
 What is open
 ------------
 
-- The sign-off verdict, ``drc``, ``lvs`` and ``mutants`` of this run, and
-  the ``record`` check against ``runs/signoff.csv``, whose chip rows are run
+- The density deck of ``drc`` and the sign-off verdict of this run, and the
+  ``record`` check against ``runs/signoff.csv``, whose chip rows are run
   chip-9's.
 - Clock skew at the slow corner, 0.035 ns over in the lane port groups and
   0.011 ns over in the shift pad group.
