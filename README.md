@@ -47,13 +47,13 @@ unless the row names another run.
 | Cells | about 31,000 | 59,323 at synthesis with three lanes (lanes 3 x 6,853, top 38,764) | chip-16 |
 | Slew and capacitance | within the Liberty limits | lane and chip within them (`electrical` passes) | chip-14 (lane), chip-16 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-16 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip: see `runs/chip-16.rst` for how far its `drc` and `lvs` went; `drc` counts the Pad.fR markers and the minimum-area markers of the command's merged layout, both `tool:` rows (chip-9: clean but for the Pad.fR markers) | chip-16 (lane again), chip-16 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip `drc` counts the 847 Pad.fR markers and 825 minimum-area markers inside the lanes of the command's merged layout, both `tool:` rows, and no other marker in every deck but the density deck, which had not finished when recorded | chip-16 (lane again), chip-16 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-16 |
 | Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-16, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-16 |
 | Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.117 ns | chip-14 (lane), chip-16, `reports/4_place_summary.txt` |
 | Routing of the change rounds | no markers | 0 markers after the route and after every change round | chip-16 |
-| Chip sign-off | SIGNOFF PASS | not signed off: `slack`, `electrical`, `ir`, `routing`, `gatesim` and the other early groups pass; `mutants` 25 of 30 (bar 26); `drc` with `tool:` rows; `levels` open while the lane is OPEN | chip-16 |
+| Chip sign-off | SIGNOFF PASS | not signed off: `slack`, `electrical`, `ir`, `routing`, `gatesim`, `lvs` and the other groups pass; `mutants` 25 of 30 (bar 26); `drc` with `tool:` rows; `levels` open while the lane is OPEN | chip-16 |
 
 ## Layout of the repository
 
