@@ -48,8 +48,8 @@ chip top   2%     VDD 1.62% (19.4 mV),                 sign-off of run chip-16, 
 
 The lane figure is static, with ideal supplies at the TopMetal1 supply pins
 of the lane and the 3.19 mW that the lane sign-off finds on the testbench
-workload at the typical corner. Sign-off of the chip in run chip-9 gives
-53.5 mW on the same workload (``runs/signoff.csv``). The lane timing views
+workload at the typical corner. Sign-off of the chip in run chip-16 gives
+78.7 mW on the same workload (``runs/signoff.csv``). The lane timing views
 carry no power tables, and whether that figure includes the power of the
 lanes was not checked.
 
@@ -385,8 +385,8 @@ Known misses
 
 The chip is not signed off. The sign-off figures above are those of run
 chip-9. Run chip-16 built both levels of the present RTL to a sealed, filled
-GDS (``runs/chip-16.rst``), and its record gives its sign-off as far as it
-went. Each open item stands with its figure in ``signoff/pending`` and in the
+GDS (``runs/chip-16.rst``), and its sign-off ended with ``record`` failing
+on run chip-9's figures, and ``mutants``, ``drc`` and ``levels`` open. Each open item stands with its figure in ``signoff/pending`` and in the
 README.
 
 * Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
@@ -409,10 +409,6 @@ README.
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.
-* Minimum area in the lanes (``ludwigite:drc:rule/M2.d`` and others). The
-  layout that sign-off merges for its DRC holds no Via1 or Via2 inside the
-  lanes, and short wire ends there break M2.d, M3.d and M4.d. The lane's own
-  GDS passes DRC. The markers stand as ``tool:`` rows.
 * Size. The synthesis of commit df0238c gives the chip 57,778 cells against
   the first estimate of 31,000 (:doc:`plan`).
 * Drop counts at core reset. DROP_LINES takes one count a cycle, and counts

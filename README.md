@@ -21,9 +21,9 @@ bench and the one a release counts. On the chip's final database sign-off
 passes setup and hold in both modes at every corner (`slack`), `electrical`,
 IR drop, routing and the gate-level bench. The chip bench catches 25 of the
 30 mutants drawn for the present RTL against 26, and the chip's `drc` counts
-the 847 Pad.fR markers of the kit's bond pads and minimum-area markers
-inside the lanes of a merged layout of the command's own that lacks the
-lanes' vias (both `tool:` rows). Timed flat with the lanes the chip meets
+the 847 Pad.fR markers of the kit's bond pads (a `tool:` row). The run's
+verdict was SIGNOFF FAIL on `record` alone, whose chip figures were run
+chip-9's and now are chip-16's. Timed flat with the lanes the chip meets
 setup and hold, and clock skew at the slow corner misses its budget by up to
 0.035 ns. No release has been made. Each miss stands in `signoff/pending`
 with its figure.
@@ -47,13 +47,13 @@ unless the row names another run.
 | Cells | about 31,000 | 59,323 at synthesis with three lanes (lanes 3 x 6,853, top 38,764) | chip-16 |
 | Slew and capacitance | within the Liberty limits | lane and chip within them (`electrical` passes) | chip-14 (lane), chip-16 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane within 1%; chip within 2% (check `ir` passes) | chip-14 (lane), chip-16 |
-| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip `drc` counts the 847 Pad.fR markers and 825 minimum-area markers inside the lanes of the command's merged layout, both `tool:` rows, and no other marker in every deck but the density deck, which had not finished when recorded | chip-16 (lane again), chip-16 |
+| DRC, LVS | clean | lane clean (kit deck, no waiver), LVS clean; chip LVS clean (21 of 21); chip `drc` counts the 847 Pad.fR markers (a `tool:` row) and no other marker, with the lane checked as a black box on its own pass | chip-16 (lane again), chip-16 |
 | Seal ring, fill | on the chip GDS | seal ring from the kit's cell, own tiled fill | chip-16 |
 | Scan | eight chains, balanced within 10% | 1,309 and 1,308 flip-flops, each headed by a camera capture register, bit for bit on the final netlist | chip-16, `make scanshift-chip` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-16 |
 | Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.117 ns | chip-14 (lane), chip-16, `reports/4_place_summary.txt` |
 | Routing of the change rounds | no markers | 0 markers after the route and after every change round | chip-16 |
-| Chip sign-off | SIGNOFF PASS | not signed off: `slack`, `electrical`, `ir`, `routing`, `gatesim`, `lvs` and the other groups pass; `mutants` 25 of 30 (bar 26); `drc` with `tool:` rows; `levels` open while the lane is OPEN | chip-16 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` (chip-9's figures, now replaced); 27 groups pass, among them `slack`, `electrical`, `ir`, `routing`, `gatesim` and `lvs`; `mutants` 25 of 30 (bar 26), `drc` on the Pad.fR row and `levels` open | chip-16 |
 
 ## Layout of the repository
 
@@ -146,9 +146,6 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   further growth of the top fails the check.
 - Sign-off counts the pad rule Pad.fR where the kit's bond pad meets the pad
   cells, although its notes say that it does not (a `tool:` row).
-- Sign-off's DRC merges a layout with no Via1 or Via2 inside the lanes and
-  counts minimum-area markers on the lanes' short wire ends (`tool:` rows).
-  The lane's own GDS passes DRC.
 - The chip is nearly twice the planned cell count, mostly flip-flops with
   multiplexed enables in the top.
 - The bench workload takes 277 cycles a line against the limit of 1,120. A
