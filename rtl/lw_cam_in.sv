@@ -1,6 +1,7 @@
 module lw_cam_in import lw_pkg::*; (
   input  logic             clk_cam,
   input  logic             rst_cam_n,      // capture and FIFO write side
+  input  logic             rst_cam_bit_n,  // cam_reset synchronizer, follows rst_n alone
   input  logic             cam_reset,      // core domain, clears the capture side only
   input  logic             cam_valid,
   input  logic             cam_line_start,
@@ -121,7 +122,7 @@ module lw_cam_in import lw_pkg::*; (
   // written after it numbers and counts a line that the reset cut.
   lw_sync u_cam_reset_sync (
     .clk   (clk_cam),
-    .rst_n (rst_cam_n),
+    .rst_n (rst_cam_bit_n),
     .d     (cam_reset),
     .q     (capture_reset)
   );

@@ -21,6 +21,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   logic clk_desc;
   logic rst_core_n;
   logic rst_cam_n;
+  logic rst_cam_bit_n;
   logic rst_desc_n;
   logic rst_regs_n;
 
@@ -176,6 +177,16 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
     .rst_sync_n  (rst_cam_n)
   );
 
+  // the synchronizer of CTRL.cam_reset is not cleared by a core reset, so that a core reset that
+  // ends while cam_reset is 1 leaves the capture side held
+  lw_reset_sync u_cam_bit_reset (
+    .clk         (clk_cam),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .test_rst_n  (rst_n),
+    .rst_sync_n  (rst_cam_bit_n)
+  );
+
   lw_reset_sync u_desc_reset (
     .clk         (clk_desc),
     .rst_async_n (rst_n & ~cfg_desc_reset),
@@ -196,6 +207,7 @@ module lw_core (   // LANES comes from lw_pkg, never a parameter override
   lw_cam_in u_cam_in (
     .clk_cam        (clk_cam),
     .rst_cam_n      (rst_cam_n),
+    .rst_cam_bit_n  (rst_cam_bit_n),
     .cam_reset      (cfg_cam_reset),
     .cam_valid      (cam_valid),
     .cam_line_start (cam_line_start),
