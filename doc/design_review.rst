@@ -403,3 +403,13 @@ named by their ``+test=`` argument.
        side. A marker written after the reset counts a line whose first word
        was cut and ends a line in progress at the core.
      - testbench ``resets`` (its last eleven parts)
+   * - DR-36
+     - A core reset ended while ``cam_reset`` was 1. The synchronizer of
+       ``cam_reset`` had been cleared by the core reset, so the capture side
+       ran for two ``cam_clk`` edges, and a line start there was numbered
+       and counted. Every later line number was one too high.
+     - medium
+     - The synchronizer of ``cam_reset`` is reset by ``rst_n`` alone, through
+       a reset synchronizer of its own, and holds the capture side through a
+       core reset.
+     - testbench ``resets`` (its core-reset parts with ``cam_reset`` held)

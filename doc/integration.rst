@@ -172,24 +172,25 @@ board load is not timed.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously. Four two-stage synchronizers
+``rst_n`` is asserted asynchronously. Five two-stage synchronizers
 (``rtl/lw_reset_sync.sv``) release the domains, each on the clock of its
 domain, at the second rising edge after its reset input rises. A domain
 therefore leaves reset only while its clock runs, which for the camera domain
 is ``cam_clk``.
 
-==============  ============  ==============================  ==========================================
-Synchronizer    Clock         Reset input                     Releases
-==============  ============  ==============================  ==========================================
-u_regs_reset    clk_core      rst_n                           registers, core side of the SPI port,
-                                                              descriptor clock divider
-u_core_reset    clk_core      rst_n, core_reset               lanes, crossbar, banks, engine, curvature
-                                                              unit, descriptor queue, read side of the
-                                                              camera FIFO
-u_cam_reset     cam_clk       rst_n, core_reset               camera capture, write side of the camera
-                                                              FIFO
-u_desc_reset    desc_clk_div  rst_n, desc_reset               east port
-==============  ============  ==============================  ==========================================
+================  ============  ==============================  ==========================================
+Synchronizer      Clock         Reset input                     Releases
+================  ============  ==============================  ==========================================
+u_regs_reset      clk_core      rst_n                           registers, core side of the SPI port,
+                                                                descriptor clock divider
+u_core_reset      clk_core      rst_n, core_reset               lanes, crossbar, banks, engine, curvature
+                                                                unit, descriptor queue, read side of the
+                                                                camera FIFO
+u_cam_reset       cam_clk       rst_n, core_reset               camera capture, write side of the camera
+                                                                FIFO
+u_cam_bit_reset   cam_clk       rst_n                           synchronizer of ``cam_reset``
+u_desc_reset      desc_clk_div  rst_n, desc_reset               east port
+================  ============  ==============================  ==========================================
 
 The SPI frame registers are cleared by ``rst_n`` directly and while
 ``spi_cs_n`` is high (``rtl/lw_spi.sv``), because ``spi_sclk`` runs only

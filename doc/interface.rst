@@ -221,6 +221,8 @@ core_reset     Lanes, crossbar, banks, engine, curvature unit, the descriptor
                again at 0. A line in progress is dropped without a count. The
                registers, counters and the SPI port keep working. After release
                the first complete line is labeled against an empty previous row.
+               A core reset that ends while ``cam_reset`` is 1 leaves the camera
+               capture in reset until ``cam_reset`` is cleared.
 desc_reset     The east port is held in reset with ``desc_valid`` low, and the
                descriptor being sent is abandoned. Queued descriptors are kept and
                new ones queued, or dropped at a full queue. After release the

@@ -742,7 +742,8 @@ lw_curve                   A split line is offered only while two entries are fr
                            During a phase the banks take no request while fewer neck
                            registers are free than there are lanes.
 lw_cam_in                  ``cam_reset`` reaches the capture registers through a two-stage
-                           synchronizer and clears them synchronously, and the FIFO
+                           synchronizer, which only ``rst_n`` resets, and clears them
+                           synchronously, and the FIFO
                            pointers keep their values. After the reset the write side
                            puts a marker in the FIFO, behind the words written before
                            it. The marker ends a line in progress at the core, which is
