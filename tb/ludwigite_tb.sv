@@ -887,6 +887,8 @@ module ludwigite_tb;
         OP_CAM_TRIGGER: begin
           trigger_source = int'(arg[8]);
           trigger_edge = arg[7:0] != 8'd0 ? int'(arg[7:0]) : RST_FIRST_EDGE;
+          // bit 9 counts back to an edge before the event, which a write fixes 3.15 us ahead
+          if (arg[9]) trigger_edge = 1 - trigger_edge;
           trigger_next = trigger_source == FROM_WRITE;
           trigger_events = write_count;
           trigger_armed = 1'b1;

@@ -345,8 +345,8 @@ class Bench:
         self.epoch += 1
         self.settings = lw.Settings()
 
-    def trigger(self, edge=0, source=FROM_RST):
-        self.op(OP_CAM_TRIGGER, edge | (source << 8))
+    def trigger(self, edge=0, source=FROM_RST, before=False):
+        self.op(OP_CAM_TRIGGER, edge | (source << 8) | (before << 9))
 
     def finish_program(self):
         self.op(OP_WAIT_CAM_DONE)
@@ -376,11 +376,14 @@ def phase_cost(stat):
 
 
 def epoch_entries(bench, epoch):
-    """Slots of one epoch that carry a camera line, with their line numbers."""
+    """Slots of one epoch that carry a camera line, with their line numbers.
+
+    A line held off by a camera reset never reaches the core and takes no number.
+    """
     out = []
     number = 0
     for index, slot in enumerate(bench.slots):
-        if slot["kind"] != "line" or slot["epoch"] != epoch:
+        if slot["kind"] != "line" or slot["epoch"] != epoch or slot["fate"] == "held":
             continue
         out.append((index, number, slot))
         number += 1
@@ -1315,6 +1318,55 @@ def camreset_part(b, nbytes, after, set_at):
     b.check(STATUS, 0x0001)
 
 
+def held_release_part(b, edges=None):
+    """A core reset that ends while cam_reset holds the camera domain, then C, D and a blank line.
+
+    Without edges, one-byte lines start in every cam_clk cycle from the 100th
+    edge before the 32nd bit of the write that clears core_reset to the 200th
+    edge after it. Otherwise each edge is a try with a full line at that edge
+    after the placed write, with a core reset and an epoch of its own.
+    """
+    b.reset(500)
+    epoch = b.epoch
+    for index, edge in enumerate(edges or [None]):
+        b.write(CTRL, CTRL_RESET | CTRL_CAM_RESET)
+        b.wait_ns(1000)
+        b.write(CTRL, CTRL_RESET | CTRL_CAM_RESET | CTRL_CORE_RESET)
+        b.wait_ns(1000)
+
+        # line starts that the camera domain must not see
+        if edge is None:
+            b.trigger(100, FROM_WRITE, before=True)
+            for i in range(300):
+                held = b.line([(0, 3)], trigger=(i == 0), nbytes=1, fate="held", after=None if i == 0 else 0)
+        else:
+            # placed as the first sweep of release, 5.0 ns after a cam_clk rise
+            b.op(OP_CAM_EDGE, edge | (FROM_WRITE << 8) | (TAKE_NEVER << 9) | (4 << 12) | (50 << 16))
+            held = b.line([(50, 60), (300, 310)], trigger=True, fate="held")
+        b.write(CTRL, CTRL_RESET | CTRL_CAM_RESET)
+        b.op(OP_EPOCH)
+        b.epoch += 1
+        if edge is None:
+            b.wait_slot(held)
+        else:
+            b.wait_slot(held, 4000)
+            b.op(OP_LINE_CHECK, 3 * index)
+        b.check(DROP_LINES, 0)
+
+        # lines numbered from 0 once cam_reset clears
+        b.write(CTRL, CTRL_RESET)
+        b.wait_ns(1000)
+        b.check(DROP_LINES, 0)
+        b.trigger()
+        b.line([(300, 320)], trigger=True)
+        b.line([(700, 710)], after=40)
+        b.line([], after=40)
+        part_end(b)
+    build_expected(b, epoch)
+    counter_checks(b)
+    b.check(STATUS, 0)
+
+
 def make_resets():
     b = Bench("resets", seed=16)
     canvas = Canvas(130)
@@ -1426,6 +1478,10 @@ def make_resets():
     b.totals = {key: [value, value] for key, value in model.counters.items()}
     counter_checks(b)
     b.check(STATUS, 0)
+
+    # core resets that end with cam_reset still set, line starts around the release
+    held_release_part(b)
+    held_release_part(b, range(CAM_WRITE_DROPPED + 1, CAM_WRITE_KEPT + 1))
 
     # design review DR-35, a line cut after its first word, the reset written at its 6th to 8th byte
     for byte in (6, 7, 8):
