@@ -155,10 +155,14 @@ proc route_detail {} {
     detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
 }
 
+# The incremental global route may leave an edge or two over capacity
+# among the finished routes (chip-17's func hold round: one vertical Metal2
+# edge after 15 hold buffers). The detailed router, which checks every rule,
+# is left to clear it, and the round reports its markers.
 proc route_changes {} {
     global reports stage
     remove_turned_wires
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     route_detail
     set round 0
