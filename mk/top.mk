@@ -143,7 +143,8 @@ $(eval $(call eco_round,7_4_eco_setup,7_3_eco_hold_shift.odb,func,slow,FINAL=1))
 
 $(TOP)/stamps/7_final: $(TOP)/7_4_eco_setup.odb FORCE
 	$(call top_stamp,flow/top/eco_electrical.tcl flow/top/eco_routes.tcl flow/spef.tcl flow/top/extract.tcl \
-		flow/top/flat_targets.tcl flow/top/flat_hold_targets.tcl constraints/ludwigite_func.sdc \
+		flow/top/flat_targets.tcl flow/top/flat_hold_targets.tcl flow/top/flat_hold_through.tcl \
+		constraints/ludwigite_func.sdc \
 		constraints/ludwigite_shift.sdc $(TOP)/7_4_eco_setup.odb $(TOP_LANE)/6_final.v $(TOP_LANE)/6_final.spef \
 		$(TOP_LANE)/lw_lane_slow_1p08V_125C.lib $(TOP_LANE)/lw_lane_typ_1p20V_25C.lib $(TOP_LANE)/lw_lane_fast_1p32V_m40C.lib)
 

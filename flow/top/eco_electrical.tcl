@@ -299,6 +299,78 @@ dict for {name slack} $hold_pins {
 }
 puts "eco: $hold_buffers delay cells for flat hold"
 
+# delay cells on failing setup paths
+# The hold repair ahead of the route puts delay cells on paths that the
+# routes and the clock tree later change. In run chip-17 two dlygate4sd3_1
+# in a row sat on each desc_ready path into the formatter, which failed setup
+# here by up to 0.07 ns and held 0.46 to 0.57 ns of hold slack at the fast
+# corner. On each path that fails setup here, the dlygate4sd3_1 with the most
+# flat hold slack at the fast corner in both modes becomes a dlygate4sd1_1
+# when that slack is 0.4 ns or more. The swap takes 0.16 ns of delay off at
+# the fast corner and about 0.4 ns at the slow one, so a hold path through
+# two swapped cells still keeps its slack positive.
+set delay_cells {}
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst ref_name] eq "sg13g2_dlygate4sd3_1"} {
+            lappend cells [get_full_name $inst]
+            dict set delay_cells [get_full_name $inst] 1
+        }
+    }
+    if {[llength $cells] > 0} {
+        lappend failing $cells
+    }
+}
+set shortened 0
+if {[dict size $delay_cells] > 0} {
+    set handle [open $reports/${stage}_delay_cells.txt w]
+    puts $handle [join [dict keys $delay_cells] \n]
+    close $handle
+    set hold_through {}
+    foreach mode {func shift} {
+        exec env CELLS=$reports/${stage}_delay_cells.txt SLACKS=$reports/${stage}_delay_cells_$mode.txt \
+            FLAT_MODE=$mode FLAT_TOP_NETLIST=$out/${stage}_source.v FLAT_TOP_SPEF=$out/${stage}_fast.spef \
+            FLAT_LANE_NETLIST=$views/6_final.v FLAT_LANE_SPEF=$out/${stage}_lane_fast.spef \
+            sta -no_init -exit flow/top/flat_hold_through.tcl > $out/logs/${stage}_hold_through_$mode.log 2>@1
+        set handle [open $reports/${stage}_delay_cells_$mode.txt]
+        while {[gets $handle line] >= 0} {
+            lassign $line name slack
+            if {![dict exists $hold_through $name] || [dict get $hold_through $name] > $slack} {
+                dict set hold_through $name $slack
+            }
+        }
+        close $handle
+    }
+    foreach cells $failing {
+        set best {}
+        set best_slack -1.0
+        foreach name $cells {
+            if {[get_property [get_cells $name] ref_name] ne "sg13g2_dlygate4sd3_1"} {
+                set best {}
+                break
+            }
+            if {[dict get $hold_through $name] > $best_slack} {
+                set best $name
+                set best_slack [dict get $hold_through $name]
+            }
+        }
+        if {$best eq "" || $best_slack < 0.4} {
+            continue
+        }
+        replace_cell [get_cells $best] sg13g2_dlygate4sd1_1
+        puts [format "eco: %s dlygate4sd3_1 to dlygate4sd1_1, flat hold %.3f ns at the fast corner" $best $best_slack]
+        incr shortened
+    }
+}
+puts "eco: $shortened delay cells on failing setup paths shortened"
+
 legalize_changes
 lassign [remove_changed_wires] moved changed
 puts "eco: $moved cells resized or moved, $changed wires removed"
@@ -327,6 +399,7 @@ puts $handle "upsized                 $upsized"
 puts $handle "grant buffers           $grant_buffers"
 puts $handle "buf_1 upsized           [dict size $weak_buffers]"
 puts $handle "flat hold delay cells   $hold_buffers"
+puts $handle "delay cells shortened   $shortened"
 puts $handle $slack_before
 puts $handle [slack_line after]
 puts $handle "slew violations         [sta::max_slew_violation_count]"
