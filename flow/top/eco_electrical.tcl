@@ -304,14 +304,16 @@ puts "eco: $hold_buffers delay cells for flat hold"
 # routes and the clock tree later change. In run chip-17 two dlygate4sd3_1
 # in a row sat on each desc_ready path into the formatter, which failed setup
 # here by up to 0.07 ns and held 0.46 to 0.57 ns of hold slack at the fast
-# corner. On each path that fails setup here, the dlygate4sd3_1 with the most
-# flat hold slack at the fast corner in both modes becomes a dlygate4sd1_1
-# when that slack is 0.4 ns or more. The swap takes 0.16 ns of delay off at
-# the fast corner and about 0.4 ns at the slow one, so a hold path through
-# two swapped cells still keeps its slack positive.
+# corner. On each path within 0.1 ns of failing setup here, the dlygate4sd3_1
+# with the most flat hold slack at the fast corner in both modes becomes a
+# dlygate4sd1_1 when that slack is 0.4 ns or more. The margin covers the
+# routes drawn after the round, which took two of those paths from just
+# above 0 to -0.009 ns in chip-17's first try of this step. The swap takes
+# 0.16 ns of delay off at the fast corner and about 0.4 ns at the slow one,
+# so a hold path through two swapped cells still keeps its slack positive.
 set delay_cells {}
 set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
     set cells {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
