@@ -373,6 +373,53 @@ if {[dict size $delay_cells] > 0} {
 }
 puts "eco: $shortened delay cells on failing setup paths shortened"
 
+# clock drivers over the fanout limit
+# The change rounds hang the buffers for clock sinks far from their leaf on
+# the net above the leaf (flow/top/eco.tcl), and in run chip-17 five of them
+# gave a buf_8 of the descriptor clock's tree 9 loads against the kit's limit
+# of 8. Such a driver gets a twin of its own cell beside it, on the same input
+# net, which takes those buffers over, so their clock still passes one stage
+# of that cell from the same net.
+set twins 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads 0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        incr loads
+        if {[string match clock_far_* [[$iterm getInst] getName]]} {
+            lappend far $iterm
+        }
+    }
+    if {$loads <= 8 || [llength $far] == 0} {
+        continue
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType [$net getSigType]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts "eco: [$inst getName] drives $loads loads, [llength $far] far-sink buffers moved to [$twin getName]"
+    incr twins
+}
+puts "eco: $twins clock drivers over the fanout limit given a twin"
+
 legalize_changes
 lassign [remove_changed_wires] moved changed
 puts "eco: $moved cells resized or moved, $changed wires removed"
@@ -402,6 +449,7 @@ puts $handle "grant buffers           $grant_buffers"
 puts $handle "buf_1 upsized           [dict size $weak_buffers]"
 puts $handle "flat hold delay cells   $hold_buffers"
 puts $handle "delay cells shortened   $shortened"
+puts $handle "clock driver twins      $twins"
 puts $handle $slack_before
 puts $handle [slack_line after]
 puts $handle "slew violations         [sta::max_slew_violation_count]"
