@@ -264,13 +264,14 @@ named by their ``+test=`` argument.
        a separate buffer to each clock sink over 200 um from its leaf. On the
        final database the clock slew is at most 103 ps at the typical corner,
        and two bank 1 registers stand +0.329 ns from the mean of the lane port
-       groups at the slow corner. On the final database of run chip-16 up to
-       11 registers of each group, bank 3's ``modify_label`` the worst, stand
-       up to +0.335 ns from its mean at the slow corner, and the groups are
-       held at the other corners.
+       groups at the slow corner. On the final database of run chip-17, 45
+       registers of each group, bank 2's ``init_entry[5]`` the worst, stand
+       up to +0.525 ns from its mean at the slow corner and 9 up to
+       +0.356 ns at the typical corner, and the groups are held at the fast
+       corner.
      - runs chip-10 and chip-11, and ``make clock-skew`` on the netlist of
-       the first change round of chip-11 and on the final netlists of chip-12
-       and chip-16
+       the first change round of chip-11 and on the final netlists of chip-12,
+       chip-16 and chip-17
    * - DR-24
      - This is the bottom-point form of DR-19. A previous run across a whole
        strip that current runs in both neighbouring strips touch has a bottom
@@ -325,8 +326,8 @@ named by their ``+test=`` argument.
      - ``scripts/lane_bank_paths.py`` extracted the routed chip but never
        read the extraction into the timer, so the slacks of the lane-to-bank
        table in the floorplan note (run chip-9, 4.1 ns or more) were timed
-       without wire parasitics. On the final database of run chip-16 the same
-       paths have 0.346 to 2.612 ns with the extraction read.
+       without wire parasitics. On the final database of run chip-17 the same
+       paths have 0.213 to 2.792 ns with the extraction read.
      - medium
      - The script writes the extraction to a SPEF scaled for the slow corner
        as the flow scales it, reads it back, sums the routed length of the
@@ -335,7 +336,7 @@ named by their ``+test=`` argument.
        floorplan-paths-bad``). The note is written again from the closing
        run.
      - ``make floorplan-paths`` on the final databases of runs chip-12 and
-       chip-16
+       chip-17
    * - DR-29
      - Twenty-four objects neck on one line. The curvature unit offered each
        split line to the formatter for one cycle, and those that found the

@@ -6,9 +6,9 @@ macros stand in a pinwheel along the core edges with their pins towards the
 centre, and the three lanes, 651.84 um square, stand in three corners of the
 interior. How the outlines were derived is in :doc:`plan`, and the pad order
 is in :doc:`pads`. The picture and the figures below come from the final
-database of run chip-16 (``runs/chip-16.rst``), which builds the present RTL.
+database of run chip-17 (``runs/chip-17.rst``), which builds the present RTL.
 
-.. image:: ../runs/images/chip-16_final.png
+.. image:: ../runs/images/chip-17_final.png
    :width: 500
 
 Macros, channels, grid and pins
@@ -61,7 +61,7 @@ corner. The routed length counts the whole wire of each net, branches to
 other loads included.
 
 The figures come from ``make floorplan-paths`` (``scripts/lane_bank_paths.py``)
-on ``7_final.odb`` of run chip-16, with the routes extracted by OpenRCX with
+on ``7_final.odb`` of run chip-17, with the routes extracted by OpenRCX with
 sign-off's cut resistances and the capacitance scaled by 1.12 for the slow
 corner, as the flow scales it. The lanes are timed through their timing
 views, without the flat corrections that the change rounds apply at the lane
@@ -72,33 +72,33 @@ Lane, bank  Request   Response  Request   Response  Request    Response
             (um)      (um)      routed    routed    slack      slack
                                 (um)      (um)      (ns)       (ns)
 ==========  ========  ========  ========  ========  =========  =========
-0, 0        1,553     2,115     3,349     2,391     0.916      2.025
-0, 1        2,180     2,744     2,902     1,560     0.609      2.612
-0, 2        2,809     3,105     2,686     2,204     1.024      1.613
-0, 3        2,089     1,438     1,996     2,021     0.346      2.093
-1, 0        1,914     2,744     3,384     1,957     1.310      1.951
-1, 1        1,819     1,437     3,024     1,576     0.549      2.038
-1, 2        2,449     2,476     2,442     2,131     1.246      1.740
-1, 3        2,449     2,745     2,088     1,721     0.449      1.596
-2, 0        2,809     3,105     4,251     2,115     0.571      1.728
-2, 1        2,449     1,798     3,654     1,774     0.659      2.430
-2, 2        1,553     2,115     3,339     2,320     1.169      1.738
-2, 3        2,540     2,836     2,810     1,797     0.358      2.184
+0, 0        1,553     2,115     1,847     2,130     1.350      1.798
+0, 1        2,180     2,744     3,125     2,062     0.689      1.509
+0, 2        2,809     3,105     2,215     1,872     0.464      1.937
+0, 3        2,089     1,438     1,850     1,917     0.213      2.393
+1, 0        1,914     2,744     1,846     1,936     1.523      1.602
+1, 1        1,819     1,437     3,270     2,162     0.563      1.642
+1, 2        2,449     2,476     2,065     1,822     0.615      1.729
+1, 3        2,449     2,745     1,972     1,908     0.291      2.179
+2, 0        2,809     3,105     2,599     2,008     1.053      1.663
+2, 1        2,449     1,798     3,909     2,267     0.407      1.526
+2, 2        1,553     2,115     2,960     1,865     0.356      1.949
+2, 3        2,540     2,836     2,388     1,828     0.233      2.792
 ==========  ========  ========  ========  ========  =========  =========
 
 Every pair meets setup. The tightest are the requests into bank 3 on the
-west column, from lane 0 (0.346 ns) and lane 2 (0.358 ns). The worst path
+west column, from lane 0 (0.213 ns) and lane 2 (0.233 ns). The worst path
 of the whole chip in func at the slow corner is not a lane-to-bank path but
-the east port's ``desc_ready`` into the formatter's shift register
-(+0.064 ns). The worst hold path in func at the slow corner has +0.175 ns,
-on a bank 3 input register to its edge macro. Hold is repaired at the fast
-corner, where the final database timed flat with the lanes has +0.039 ns
+bank 2's ``modify_forward`` register into its edge macro (+0.062 ns). The
+worst hold path in func at the slow corner has +0.196 ns, on a bank 0 input
+register to its edge macro. Hold is repaired at the fast corner, where the
+final database timed flat with the lanes has +0.047 ns in both modes
 (``make flat-timing``).
 
 The longest paths, from lane 0 to the far end of bank 2 and from lane 2 to
 the far end of bank 0, are about 2.8 mm for the request and 3.1 mm for the
 response by distance, against the 2.0 mm first estimated, because any
 pinwheel puts the far end of one bank in the corner opposite a lane. The
-longest routed net at a lane's pins is ``lane_req_payload[280]`` of lane 2,
-1,159 um. An earlier version of this table (run chip-9) was timed without
+longest routed net at a lane's pins is ``lane_req_label[23]`` of lane 2,
+1,007 um. An earlier version of this table (run chip-9) was timed without
 the extraction and gave 4.1 ns or more of slack (DR-28).
