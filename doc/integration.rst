@@ -42,13 +42,13 @@ Level      Limit  Measured                             Source
 =========  =====  ===================================  ==========================================
 lane       1%     VDD 0.025% (0.296 mV),               lane sign-off of run chip-11, check ``ir``
                   VSS 0.016% (0.19 mV)
-chip top   2%     VDD 1.62% (19.4 mV),                 sign-off of run chip-16, check ``ir``
-                  VSS 0.53% (6.33 mV)
+chip top   2%     VDD 1.67% (20.1 mV),                 sign-off of run chip-17, check ``ir``
+                  VSS 0.57% (6.86 mV)
 =========  =====  ===================================  ==========================================
 
 The lane figure is static, with ideal supplies at the TopMetal1 supply pins
 of the lane and the 3.19 mW that the lane sign-off finds on the testbench
-workload at the typical corner. Sign-off of the chip in run chip-16 gives
+workload at the typical corner. Sign-off of the chip in run chip-16 gave
 78.7 mW on the same workload (``runs/signoff.csv``). The lane timing views
 carry no power tables, and whether that figure includes the power of the
 lanes was not checked.
@@ -280,17 +280,17 @@ Chain  Scan in       Scan out       Flip-flops  Contents
 =====  ============  =============  ==========  ====================================
 0      cam_data[0]   desc_data[0]   1,309       72 of the top, lane 0's 1,237
 1      cam_data[1]   desc_data[1]   1,309       72 of the top, lane 1's 1,237
-2      cam_data[2]   desc_data[2]   1,308       71 of the top, lane 2's 1,237
-3      cam_data[3]   desc_data[3]   1,308       top
+2      cam_data[2]   desc_data[2]   1,309       72 of the top, lane 2's 1,237
+3      cam_data[3]   desc_data[3]   1,309       top
 4      cam_data[4]   desc_data[4]   1,308       top
-5      cam_data[5]   desc_data[5]   1,309       top
+5      cam_data[5]   desc_data[5]   1,308       top
 6      cam_data[6]   desc_data[6]   1,308       top
 7      cam_data[7]   desc_data[7]   1,308       top
 =====  ============  =============  ==========  ====================================
 
-The lengths were measured in run chip-16, where ``make scanshift-chip``
+The lengths were measured in run chip-17, where ``make scanshift-chip``
 shifted eight chains of 1,309 and 1,308 flip-flops bit for bit through the
-final netlist. The 10,466 flip-flops are those of the synthesized chip (6,755
+final netlist. The 10,468 flip-flops are those of the synthesized chip (6,757
 in the top and 1,237 in each lane). A full load of the longest chain takes
 1,309 shift cycles, 52.4 us at 25 MHz.
 
@@ -384,10 +384,10 @@ the monitor but no GDS.
 Known misses
 ------------
 
-The chip is not signed off. The sign-off figures above are those of run
-chip-9. Run chip-16 built both levels of the present RTL to a sealed, filled
-GDS (``runs/chip-16.rst``), and its sign-off ended with ``record`` failing
-on run chip-9's figures, and ``mutants``, ``drc`` and ``levels`` open. Each open item stands with its figure in ``signoff/pending`` and in the
+The chip is not signed off. Run chip-17 built the present RTL to a sealed,
+filled GDS (``runs/chip-17.rst``), and its sign-off passed 26 groups with
+``mutants`` open, while its ``drc`` check had not finished at this writing.
+Each open item stands with its figure in ``signoff/pending`` and in the
 README.
 
 * Lane mutants (``lw_lane:mutants:all``). The lane testbench catches 25 of 30
@@ -400,13 +400,13 @@ README.
   lines, and three change no port by a reading of the RTL.
 * Chip levels (``ludwigite:levels``). While the lane sign-off is OPEN on its
   mutants, the ``levels`` check of the chip stays open.
-* Clock skew (``clock_skew``). On the final database of run chip-16 the
-  clock slew is at most 85 ps at the typical corner (limit 150 ps). At the
-  slow corner in func 8 to 11 registers of each lane port group, bank 3's
-  ``modify_label`` among them, stand up to +0.335 ns from the group's mean
-  (limit 0.300 ns), and in shift the pad group's ``desc_data[7]`` register
-  stands +0.811 ns from its mean (limit 0.800 ns). The groups are held at the
-  typical and fast corners.
+* Clock skew (``clock_skew``). On the final database of run chip-17 the
+  clock slew is at most 113 ps at the typical corner (limit 150 ps). In
+  func 45 registers of each lane port group, bank 2's ``init_entry[5]`` the
+  worst, stand up to +0.525 ns from the group's mean at the slow corner and 9
+  up to +0.356 ns at the typical corner (limit 0.300 ns), and in shift two
+  registers of the pad group stand up to +0.956 ns from its mean at the slow
+  corner (limit 0.800 ns). The groups are held at the fast corner.
 * Bond pad rule (``ludwigite:drc:rule/Pad.fR_*``). Sign-off counts 847 Pad.fR
   markers where the PDK bond pad meets the PDK pad cells. The markers stand as
   a ``tool:`` row.

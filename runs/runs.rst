@@ -299,3 +299,13 @@ um2. Records are in this folder under the run's name.
      - 0
      - 0 after the route and after every round
      - 863,803 (final, without fill and decap)
+   * - chip-17
+     - 5faa9e6 (RTL), 64c902c (change rounds from 7_2), cf85305 (electrical round)
+     - ludwigite, ``LANES`` 3
+     - the present RTL from synthesis through the route, every change round and the electrical round to 7_final, GDS with seal ring and fill, own checks, sign-off (see the record)
+     - +0.062 (7_final, own timing); sign-off ``slack`` passes; flat +0.062
+     - 0 (7_final)
+     - +0.196 (7_final); +0.047 (flat, fast)
+     - 0
+     - 0 after the route and after every round
+     - not recorded (sign-off's figures not written at this writing)
