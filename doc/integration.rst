@@ -48,8 +48,8 @@ chip top   2%     VDD 1.67% (20.1 mV),                 sign-off of run chip-17, 
 
 The lane figure is static, with ideal supplies at the TopMetal1 supply pins
 of the lane and the 3.19 mW that the lane sign-off finds on the testbench
-workload at the typical corner. Sign-off of the chip in run chip-16 gave
-78.7 mW on the same workload (``runs/signoff.csv``). The lane timing views
+workload at the typical corner. Sign-off of the chip in run chip-17 gives
+78.9 mW on the same workload (``runs/signoff.csv``). The lane timing views
 carry no power tables, and whether that figure includes the power of the
 lanes was not checked.
 
@@ -385,8 +385,8 @@ Known misses
 ------------
 
 The chip is not signed off. Run chip-17 built the present RTL to a sealed,
-filled GDS (``runs/chip-17.rst``), and its sign-off passed 26 groups with
-``mutants`` open, while its ``drc`` check had not finished at this writing.
+filled GDS (``runs/chip-17.rst``), and its sign-off ended with SIGNOFF
+OPEN, with ``mutants``, ``drc`` and ``levels`` open.
 Each open item stands with its figure in ``signoff/pending`` and in the
 README.
 

@@ -195,12 +195,22 @@ The decks of ``drc`` wrote these markers::
 
 The Pad.fR markers are the 847 of the ``tool:`` row. The 829 minimum-area
 markers all lie inside the three lanes' outlines, as the 825 of chip-16 did,
-and in chip-16 the command took the lane as a black box on its own passing
-run and counted none of them.
+and the command took the lane as a black box on its own passing run and
+counted none of them. The density deck wrote no marker.
 
-The density deck was still running when this record was written, after
-78 minutes, so this run's ``drc`` group, ``levels``, ``record`` and verdict
-are not known. Run chip-16's density deck wrote no marker.
+The run ended::
+
+    OPEN  drc          3 of 9 items passed, 6043 s
+            note: black boxes, not checked inside: lw_lane (passed in /var/cache/run17c-build/signoff/lw_lane/report.json)
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_line_cycles=277 synth_cells=38807 die_area_um2=9e+06 core_area_um2=5.2819e+06 cell_area_um2=8.6822e+05 wire_length_um=4.999e+06 power_mw=78.855 period_ns=8.7 setup_slack_ns=0.16611 hold_slack_ns=0.058781 timed_endpoints=46225 exceptions=16 excepted_endpoints=454 max_delays_ns=28.7
+    SIGNOFF OPEN ludwigite (not signed off): 27 passed; open: mutants, drc, levels; not applicable: frozen, rebuilt, faults, record
+
+Every item open stands on a pending row, and no check failed. The figures
+written to ``runs/signoff.csv`` replace chip-16's (power 78.9 mW against
+78.7 mW, standard-cell area 868,219 um2 against 863,803 um2).
 
 What is open
 ------------

@@ -308,4 +308,4 @@ um2. Records are in this folder under the run's name.
      - +0.196 (7_final); +0.047 (flat, fast)
      - 0
      - 0 after the route and after every round
-     - not recorded (sign-off's figures not written at this writing)
+     - 868,219 (final, without fill and decap)

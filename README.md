@@ -22,9 +22,8 @@ passes setup and hold in both modes at every corner (`slack`), `electrical`,
 IR drop, routing, LVS and the gate-level bench. The chip bench catches 25 of
 the 30 mutants drawn for the present RTL against 26, and the chip's `drc`
 counts the 847 Pad.fR markers of the kit's bond pads (a `tool:` row). The
-run's verdict is not known yet: its `drc` check was still running the
-density deck when this was written, after 26 groups had passed and with
-`mutants` OPEN on its pending row. Timed flat with the lanes the chip meets setup and
+run's verdict is SIGNOFF OPEN, with `mutants`, `drc` and `levels` open on
+their pending rows and no check failed. Timed flat with the lanes the chip meets setup and
 hold, and clock skew misses its budget by up to 0.225 ns at the slow corner.
 No release has been made. Each miss stands in `signoff/pending` with its
 figure.
@@ -54,7 +53,7 @@ final database unless the row names another run.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants 25 of 30 on the lane's own bench, the figure a release counts) | chip-17 |
 | Placed timing | within 5% of the period at the slow corner | lane -0.086 ns; chip +0.151 ns | chip-14 (lane), chip-17, `reports/4_place_summary.txt` |
 | Routing of the change rounds | no markers | 0 markers after the route and after every change round | chip-17 |
-| Chip sign-off | SIGNOFF PASS | verdict not known (`drc` density deck unfinished at this writing); 26 groups pass, among them `slack`, `electrical`, `ir`, `routing`, `gatesim` and `lvs`; `mutants` 25 of 30 (bar 26) open; every `drc` deck but density counts only the 847 Pad.fR markers | chip-17 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN; 27 groups pass, among them `slack`, `electrical`, `ir`, `routing`, `gatesim` and `lvs`; `mutants` 25 of 30 (bar 26), `drc` on the Pad.fR row and `levels` open | chip-17 |
 
 ## Layout of the repository
 
